@@ -122,7 +122,7 @@ $(PAIR)/clock.odb: $(PAIR)/clock.stamp
 
 # port diodes, global route, antenna and timing repair, decap, detailed route
 $(PAIR)/routed.stamp: FORCE $(PAIR)/clock.odb
-	$(call stamp,$(PAIR)/clock.odb $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_LIBRARY) flow/lib/clock.tcl flow/lib/route.tcl flow/antenna_pair/route.tcl tools/flow.mk,$(TOOL_VERSIONS) $(DONT_USE_CELLS))
+	$(call stamp,$(PAIR)/clock.odb $(PAIR_SDC) $(PAIR_SHIFT_SDC) $(PAIR_LIBRARY) flow/lib/clock.tcl flow/lib/route.tcl flow/lib/trunk.tcl flow/antenna_pair/route.tcl tools/flow.mk,$(TOOL_VERSIONS) $(DONT_USE_CELLS))
 
 $(PAIR)/routed.odb: export FLOW_MODES := $(PAIR_MODES)
 $(PAIR)/routed.odb: export FLOW_BUILD := $(PAIR)

@@ -308,10 +308,10 @@ def main():
             print(f"clock trunk: {name}: rule {net['rule'] or 'default'}, {wires} wires ({stubs} short tapers into pins), "
                   f"{via_count} vias, {len(net_misses)} misses")
             misses.extend(net_misses)
-        for miss in misses[:20]:
+        for miss in misses[:60]:
             print(f"clock trunk: MISS {miss}")
-        if len(misses) > 20:
-            print(f"clock trunk: and {len(misses) - 20} more misses")
+        if len(misses) > 60:
+            print(f"clock trunk: and {len(misses) - 60} more misses")
         verdict = "pass" if not misses else "fail"
         figure = f"{len(checked)} nets, {total_wires} wires, {total_vias} vias, {len(misses)} misses"
     except InputError as error:

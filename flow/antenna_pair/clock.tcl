@@ -40,6 +40,15 @@ report_clock_tree $::env(FLOW_BUILD) clock $clock_port
 repair_design
 repair_scenes $setup_margin $hold_margin
 
+# Give the net from the clock pin to the root buffer the trunk's rule
+#
+# The top's trunk runs at double width with double cuts up to this pin, so the
+# partition carries it on to its first buffer level.
+set root_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+create_ndr -name clock_trunk -width *2 -spacing $trunk_spacing_rule -via $trunk_vias
+assign_ndr -ndr clock_trunk -net [$root_net getName]
+set_net_routing -layers $trunk_layers [get_nets [$root_net getName]]
+
 # legalize
 unset_dont_touch $scan_tree_cells
 unset_dont_touch $scan_tree_nets

@@ -131,10 +131,23 @@ block_between $taps $snapshot
 # Put every port in the slot at the east end of the south strip
 set slot_left [expr {$snapshot_x + $snapshot_width + $macro_halo}]
 set slot_right [expr {$core_margin_x + $core_width}]
-set_io_pin_constraint -pin_names [get_ports *] -region bottom:$slot_left-$slot_right
+
+# Fix the clock pin in the middle of the slot, with room on both sides
+#
+# The top's trunk reaches this pin at double width with double cuts, which
+# signal pins two tracks away would block.
+set clock_pin_x [expr {round(($slot_left + $slot_right) / 2.0 / $clock_pin_pitch) * $clock_pin_pitch}]
+place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list $clock_pin_x 0.5] \
+  -pin_size $clock_pin_size -force_to_die_boundary
+set clock_room_left [expr {$clock_pin_x - $clock_pin_room}]
+set clock_room_right [expr {$clock_pin_x + $clock_pin_room}]
+
+set signal_ports [lmap port [get_ports *] {expr {[get_name $port] eq $clock_port ? [continue] : $port}}]
+set_io_pin_constraint -pin_names $signal_ports -region bottom:$slot_left-$slot_right
 place_pins -hor_layers $pin_cross_layer -ver_layers $pin_layers \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  -exclude top:* -exclude left:* -exclude right:* -exclude bottom:0-$slot_left
+  -exclude top:* -exclude left:* -exclude right:* -exclude bottom:0-$slot_left \
+  -exclude bottom:$clock_room_left-$clock_room_right
 
 # swap flops for scan flops
 replace_scan_flops $scan_enable

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../lib/design.tcl
 source $flow_dir/../lib/clock.tcl
 source $flow_dir/../lib/route.tcl
+source $flow_dir/../lib/trunk.tcl
 source $flow_dir/../lib/report.tcl
 source $flow_dir/setup.tcl
 
@@ -57,6 +58,9 @@ if {$antennas > 0} {
   detailed_route -output_drc $folder/reports/route.drc.rpt
   report_antennas $folder reroute
 }
+# give the clock pin's net its full width and double cuts
+set root_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+double_trunk_vias [list $root_net] [split $trunk_layers -] $trunk_block_clearance $trunk_rounds $folder
 check_wiring
 
 save_stage $folder routed

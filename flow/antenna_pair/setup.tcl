@@ -17,6 +17,10 @@ set south_orientation MX
 set pin_layers {Metal2 Metal4}
 set pin_cross_layer Metal3
 set pin_spacing_tracks 2
+set clock_pin_layer Metal4
+set clock_pin_pitch 0.48
+set clock_pin_size {0.4 1.0}
+set clock_pin_room 4.0
 
 # grid
 set rail_width 0.44
@@ -44,6 +48,11 @@ set place_seed 1
 set clock_port core_clk
 set clock_cluster_size 8
 set clock_max_skew 0.25
+set trunk_layers Metal4-Metal5
+set trunk_spacing_rule {Metal4:Metal5 *3}
+set trunk_vias {Via4_DC1B Via4_DC1T Via4_DC1L Via4_DC1R}
+set trunk_block_clearance 3.0
+set trunk_rounds 4
 set setup_margin 0.05
 set hold_margin 0.1
 

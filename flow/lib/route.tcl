@@ -13,6 +13,9 @@ proc set_route_adjustments {adjustments} {
 # see the gates behind a port, and a long wire up there could break the rule in
 # the GDS while every check passes. A diode on each input net inside the block
 # protects those gates, wherever the parent's wire comes from.
+#
+# The clock pin's diode goes beside the root buffer instead, so that the
+# clock's wire runs straight from the pin to that buffer.
 proc place_port_diodes {diode_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode_master]
@@ -24,8 +27,14 @@ proc place_port_diodes {diode_master} {
     }
     # name the diode without brackets, which a SPEF reader takes for a bus
     set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads [$net getITerms]
+    if {[$net getSigType] eq "CLOCK" && [llength $loads] == 1} {
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+    }
     set diode [odb::dbInst_create $block $master "port_diode_[string map {[ _ ] {}} [$bterm getName]]"]
-    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
     incr count

@@ -7,7 +7,7 @@ source $flow_dir/../lib/route.tcl
 source $flow_dir/../lib/report.tcl
 source $flow_dir/setup.tcl
 source $flow_dir/stage.tcl
-source $flow_dir/trunk.tcl
+source $flow_dir/../lib/trunk.tcl
 
 set ::clock_tree_built 1
 set modes $::env(FLOW_MODES)
@@ -96,41 +96,9 @@ if {$antennas > 0} {
 }
 
 # Give the trunk its full width and double cuts
-#
-# The router takes single cuts and tapers near pins. The trunk nets are
-# rewritten and checked. A trunk net that a marker names is then left to the
-# router, which clears the marker, and the others are rewritten again, for a
-# few rounds. If markers are still left, the router's wiring stands.
 set trunk_nets [lmap net [$block getNets] {
   expr {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_trunk" ? $net : [continue]}}]
-set router_nets {}
-for {set round 1} {$round <= $trunk_rounds} {incr round} {
-  set doubled 0
-  set widened 0
-  foreach net $trunk_nets {
-    if {[$net getName] ni $router_nets} {
-      lassign [rebuild_trunk_wire $net [split $trunk_layers -] $trunk_block_clearance] vias paths
-      incr doubled $vias
-      incr widened $paths
-    }
-  }
-  detailed_route -check_only -output_drc $folder/reports/trunk.drc.rpt -verbose 0
-  set channel [open $folder/reports/trunk.drc.rpt]
-  set text [read $channel]
-  close $channel
-  set markers [regexp -all -line {^violation type} $text]
-  puts "route: trunk round $round, $doubled vias doubled, $widened paths widened, $markers markers"
-  if {$markers == 0} {
-    break
-  }
-  foreach net $trunk_nets {
-    if {[string first "net:[$net getName] " "$text "] >= 0 || [string first "net:[$net getName]\n" $text] >= 0} {
-      lappend router_nets [$net getName]
-    }
-  }
-  detailed_route -output_drc $folder/reports/route.drc.rpt -verbose 0
-}
-puts "route: trunk nets left to the router: [expr {[llength $router_nets] ? [lsort -unique $router_nets] : "none"}]"
+double_trunk_vias $trunk_nets [split $trunk_layers -] $trunk_block_clearance $trunk_rounds $folder
 check_wiring
 
 save_stage $folder routed

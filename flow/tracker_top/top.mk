@@ -84,7 +84,7 @@ $(TOP)/clocked.odb: $(TOP)/clocked.stamp
 # partition pin diodes, global route, repair, detailed route
 $(TOP)/routed.stamp: FORCE $(TOP)/clocked.odb
 	$(call stamp,$(TOP)/clocked.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PAIR_VIEWS) $(TOP_STAGE_LIBRARY) \
-	  flow/lib/route.tcl flow/tracker_top/route.tcl flow/tracker_top/trunk.tcl tools/flow.mk,$(TOOL_VERSIONS) $(DONT_USE_CELLS))
+	  flow/lib/route.tcl flow/tracker_top/route.tcl flow/lib/trunk.tcl tools/flow.mk,$(TOOL_VERSIONS) $(DONT_USE_CELLS))
 
 $(TOP)/routed.odb: export FLOW_MODES := $(TOP_MODES)
 $(TOP)/routed.odb: export FLOW_VIEWS := $(TOP_VIEWS)

@@ -1,0 +1,292 @@
+# Clock trunk wiring
+
+# Read every step of a routed net's wire
+proc read_wire_steps {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set steps {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set step [dict create op $op layer [$decoder getLayer] type [$decoder getWireType]]
+    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      dict set step point [$decoder getPoint]
+    }
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      dict set step via [$decoder getTechVia]
+    }
+    if {$op == $odb::dbWireDecoder_RECT} {
+      dict set step rect [$decoder getRect]
+    }
+    if {$op == $odb::dbWireDecoder_RULE} {
+      dict set step rule [$decoder getRule]
+    }
+    if {$op == $odb::dbWireDecoder_ITERM} {
+      dict set step iterm [$decoder getITerm]
+    }
+    if {$op == $odb::dbWireDecoder_BTERM} {
+      dict set step bterm [$decoder getBTerm]
+    }
+    if {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      error "trunk net [$net getName] has branches that this rewrite does not handle"
+    }
+    lappend steps $step
+  }
+  return $steps
+}
+
+# Rewrite a routed trunk net with full width and double cuts on the given layers
+#
+# The router keeps a non-default width but takes single-cut vias, and it
+# tapers to the minimum width near pins. Each path on the given layers gets
+# the net's rule back, and each single via whose lower layer is one of them
+# becomes a double-cut via. The choice at each via is an index into its four
+# double-cut variants, first along the upper wire, then along the lower wire;
+# an index past them keeps the router's single cut. Paths within the clearance
+# of a block keep the router's width, since a block's pins stand two tracks
+# apart and leave no room for a wide wire there, and so do paths that a marker
+# has touched once widened.
+proc rebuild_trunk_wire {net layers clearance} {
+  global trunk_choice trunk_single trunk_narrow trunk_paths
+  set tech [ord::get_db_tech]
+  set rule [$net getNonDefaultRule]
+  set wire [$net getWire]
+  set steps [read_wire_steps $net]
+  set name [$net getName]
+
+  # find the paths and vias near a block
+  set margin [expr {round($clearance * [[$net getBlock] getDbUnitsPerMicron])}]
+  set blocks [lmap inst [[$net getBlock] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set near {}
+  set path -1
+  for {set index 0} {$index < [llength $steps]} {incr index} {
+    set step [lindex $steps $index]
+    if {[dict get $step op] == $odb::dbWireDecoder_PATH} {
+      set path $index
+    } elseif {[dict exists $step point]} {
+      lassign [dict get $step point] x y
+      foreach box $blocks {
+        if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin &&
+            $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+          dict set near $path 1
+          dict set near $index 1
+        }
+      }
+    }
+  }
+
+  # find the far ends of the wires at each point, layer by layer
+  set ends {}
+  set previous ""
+  foreach step $steps {
+    set op [dict get $step op]
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      set layer [[dict get $step layer] getName]
+      set point [dict get $step point]
+      if {$previous ne "" && $previous ne $point} {
+        dict lappend ends $layer,$previous $point
+        dict lappend ends $layer,$point $previous
+      }
+      set previous $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set previous [dict get $step point]
+    }
+  }
+
+  # record the points of each path
+  set path_points {}
+  set key ""
+  foreach step $steps {
+    set op [dict get $step op]
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set key ""
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      if {$key eq ""} {
+        set key "$name [dict get $step point]"
+      }
+      dict lappend path_points $key [dict get $step point]
+    }
+  }
+
+  # write the wire again
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set doubled 0
+  set widened 0
+  for {set index 0} {$index < [llength $steps]} {incr index} {
+    set step [lindex $steps $index]
+    set op [dict get $step op]
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set layer [dict get $step layer]
+      set next [lindex $steps [expr {$index + 1}]]
+      set key [expr {$next ne "" && [dict exists $next point] ? "$name [dict get $next point]" : ""}]
+      if {$next ne "" && [dict get $next op] == $odb::dbWireDecoder_RULE} {
+        $encoder newPath $layer [dict get $step type] [dict get $next rule]
+      } elseif {$rule ne "NULL" && [$layer getName] in $layers && ![dict exists $near $index] &&
+                $key ne "" && ![dict exists $trunk_narrow $key]} {
+        $encoder newPath $layer [dict get $step type] [$rule getLayerRule $layer]
+        dict set trunk_paths $key [dict get $path_points $key]
+        incr widened
+      } else {
+        $encoder newPath $layer [dict get $step type]
+      }
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      $encoder addPoint {*}[dict get $step point]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [dict get $step via]
+      set point [dict get $step point]
+      set key "$name $point"
+      set lower [[$via getBottomLayer] getName]
+      if {![regexp {_DC} [$via getName]]} {
+        dict set trunk_single $key $via
+      }
+      if {$lower in $layers} {
+        set choices [trunk_via_choices $via $point $ends]
+        set choice [expr {[dict exists $trunk_choice $key] ? [dict get $trunk_choice $key] : 0}]
+        if {$choice < [llength $choices]} {
+          set via [$tech findVia [lindex [split [$via getName] _] 0]_[lindex $choices $choice]]
+          incr doubled
+        } elseif {[dict exists $trunk_single $key]} {
+          set via [dict get $trunk_single $key]
+        }
+      }
+      $encoder addTechVia $via
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      $encoder addRect {*}[dict get $step rect]
+    } elseif {$op == $odb::dbWireDecoder_ITERM} {
+      $encoder addITerm [dict get $step iterm]
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      $encoder addBTerm [dict get $step bterm]
+    } elseif {$op != $odb::dbWireDecoder_RULE} {
+      error "trunk net [$net getName] has a wire step ($op) that this rewrite does not handle"
+    }
+  }
+  $encoder end
+  return [list $doubled $widened]
+}
+
+# Double-cut variants of a via, along its upper wire first
+proc trunk_via_choices {via point ends} {
+  set choices {}
+  foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+    set direction [expr {[$layer getDirection] eq "HORIZONTAL" ? "x" : "y"}]
+    set axis [expr {$direction eq "x" ? 0 : 1}]
+    set towards 1
+    if {[dict exists $ends [$layer getName],$point]} {
+      set far [lindex [dict get $ends [$layer getName],$point] 0]
+      set towards [expr {[lindex $far $axis] >= [lindex $point $axis] ? 1 : -1}]
+    }
+    foreach sense [list $towards [expr {-$towards}]] {
+      set suffix [dict get {x,1 DC1L x,-1 DC1R y,1 DC1B y,-1 DC1T} $direction,$sense]
+      if {$suffix ni $choices} {
+        lappend choices $suffix
+      }
+    }
+  }
+  return $choices
+}
+
+# Markers of a router check, as lists of the nets named and the box
+proc read_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^violation type} $line]} {
+      set nets {}
+    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
+      set nets [regexp -all -inline {net:(\S+)} $sources]
+      set nets [lmap {match net} $nets {set net}]
+    } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [list $nets $x0 $y0 $x1 $y1]
+    }
+  }
+  return $markers
+}
+
+# Double the trunk's vias, stepping each via that a marker touches to its next variant
+#
+# Each round rewrites the nets and asks the router for a check only, so the
+# router's own wiring around the trunk stays as it is. A via that a marker
+# touches takes its next double-cut variant in the next round, and keeps its
+# single cut once all four have failed. A marker that no via change clears
+# goes back to the router, which may reroute trunk wires with single cuts
+# again, so the rounds then start over, for a few cycles.
+proc double_trunk_vias {trunk_nets layers clearance rounds folder} {
+  global trunk_choice trunk_single trunk_narrow trunk_paths
+  set trunk_choice {}
+  set trunk_single {}
+  set trunk_narrow {}
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach 0.6
+  set names [lmap net $trunk_nets {$net getName}]
+  for {set cycle 1} {$cycle <= 3} {incr cycle} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set doubled 0
+      set widened 0
+      set trunk_paths {}
+      foreach net $trunk_nets {
+        lassign [rebuild_trunk_wire $net $layers $clearance] vias paths
+        incr doubled $vias
+        incr widened $paths
+      }
+      detailed_route -check_only -output_drc $folder/reports/trunk.drc.rpt -verbose 0
+      set markers [read_markers $folder/reports/trunk.drc.rpt]
+      puts "route: trunk cycle $cycle round $round, $doubled vias doubled, $widened paths widened,\
+        [llength $markers] markers"
+      if {[llength $markers] == 0} {
+        return 0
+      }
+
+      # step the vias under each marker
+      set stepped 0
+      foreach marker $markers {
+        lassign $marker nets x0 y0 x1 y1
+        puts "route: trunk marker on [join $nets {, }] at ($x0, $y0) to ($x1, $y1)"
+        foreach key [dict keys $trunk_single] {
+          lassign $key name x y
+          if {$name ni $nets || $name ni $names} {
+            continue
+          }
+          set x [expr {$x / double($micron)}]
+          set y [expr {$y / double($micron)}]
+          if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+            dict incr trunk_choice $key
+            incr stepped
+          }
+        }
+
+        # narrow the widened paths under it
+        foreach key [dict keys $trunk_paths] {
+          if {[lindex $key 0] ni $nets} {
+            continue
+          }
+          set points [dict get $trunk_paths $key]
+          foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            lassign $from xa ya
+            lassign $to xb yb
+            set left [expr {min($xa, $xb) / double($micron) - $reach}]
+            set right [expr {max($xa, $xb) / double($micron) + $reach}]
+            set bottom [expr {min($ya, $yb) / double($micron) - $reach}]
+            set top [expr {max($ya, $yb) / double($micron) + $reach}]
+            if {$left <= $x1 && $right >= $x0 && $bottom <= $y1 && $top >= $y0} {
+              dict set trunk_narrow $key 1
+              incr stepped
+              break
+            }
+          }
+        }
+      }
+      if {$stepped == 0} {
+        break
+      }
+    }
+
+    # let the router clear what no via change clears
+    detailed_route -output_drc $folder/reports/route.drc.rpt -verbose 0
+  }
+  puts "route: trunk markers left to the router after 3 cycles"
+  return 1
+}
