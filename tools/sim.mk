@@ -79,7 +79,7 @@ sim-clean:
 
 # Partition testbench
 
-PAIR_BENCH_TESTS := reset
+PAIR_BENCH_TESTS := reset stream gaps
 PAIR_BENCH_SOURCES := $(filter-out $(sort $(wildcard rtl/top/*.sv)),$(SIM_RTL)) $(SIM_MODELS) tb/pair_tb.sv
 
 $(SIM)/verilator/pair_tb: $(PAIR_BENCH_SOURCES)
@@ -92,8 +92,26 @@ sim-pair: $(SIM)/verilator/pair_tb
 	@mkdir -p $(SIM)/logs
 	@failed=0; \
 	for test in $(PAIR_BENCH_TESTS); do \
-	  $< +test=$$test +period_ns=$(CORE_PERIOD_NS) > $(SIM)/logs/pair_$$test.log 2>&1; \
+	  $< +test=$$test +seed=$(SEED) +period_ns=$(CORE_PERIOD_NS) > $(SIM)/logs/pair_$$test.log 2>&1; \
 	  if grep -q "^BENCH PASS" $(SIM)/logs/pair_$$test.log && ! grep -q "BENCH FAIL\|%Error" $(SIM)/logs/pair_$$test.log; then verdict=PASS; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf 'pair %-10s %s\n' $$test $$verdict; \
+	done; \
+	test $$failed -eq 0
+
+$(SIM)/pair_sources.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(PAIR_BENCH_SOURCES) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+.PHONY: sim-pair-poppy
+sim-pair-poppy: $(SIM)/pair_sources.f
+	@mkdir -p $(SIM)/poppy
+	@failed=0; \
+	for test in $(PAIR_BENCH_TESTS); do \
+	  poppy sim -f $< --top pair_tb --timescale 1ns/1ps --seed $(SEED) --threads 4 \
+	    +test=$$test +seed=$(SEED) +period_ns=$(CORE_PERIOD_NS) > $(SIM)/poppy/pair_$$test.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(SIM)/poppy/pair_$$test.log && ! grep -q "BENCH FAIL" $(SIM)/poppy/pair_$$test.log; then verdict=PASS; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  printf 'pair %-10s %s\n' $$test $$verdict; \
 	done; \
