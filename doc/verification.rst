@@ -65,6 +65,38 @@ takes the next seed set. A slot that starts in place of another symbol (a
 restart) keeps the live taps. The testbench and the independent formulation in
 ``model/test_model.py`` both number the symbols this way.
 
+The partition testbench has cases of its own, in ``tests/cases/pair_NAME/``,
+written by ``model/make_pair_cases.py``. The generator runs the model on part
+of a slot and keeps what one partition sees: the samples and seeds of its two
+antennas, the steps, midamble tail and spread chips that the top broadcasts,
+and the partition's 256 taps after each symbol. Chips are spread as the top
+spreads them, with the magnitude bits of QPSK users cleared. Each file begins
+with a comment line that marks it as generated, and ``make model-test`` fails
+when a file differs from what the generator writes.
+
+=====================  ===================================================
+File                   Line
+=====================  ===================================================
+``counts.hex``         five lines: sample beats, seed beats, broadcast
+                       beats, symbols, tap words
+``config.hex``         ``{cfg_users16, cfg_modulation[15:0]}``, 5 digits
+``samples.hex``        ``{first, data[31:0]}``, 9 digits, antenna 2p then
+                       2p+1 for each chip
+``seeds.hex``          ``{first, data[31:0]}``, 9 digits, in tap order
+``broadcast.hex``      ``{kind[1:0], data[63:0]}``, 17 digits. Each symbol
+                       has 4 step beats, the 16 midamble beats before
+                       symbol 22, then 16 chip beats.
+``taps_p8.hex``        expected ``{last, data[31:0]}`` at
+                       ``CHIPS_PER_PASS`` = 8, 9 digits
+``taps_p16.hex``       the same at ``CHIPS_PER_PASS`` = 16
+=====================  ===================================================
+
+The one partition case, ``pair_mixed``, holds partition 1 (antennas 2 and 3)
+for symbols 0 to 23 of a slot with 16 users of 8 taps, mixed QPSK and 16QAM,
+random QPSK magnitude bits and two users on inner 16QAM points. Symbols 22 and
+23 take the midamble tail into their history and read field 2. The samples end
+at chip 527, the last chip that symbol 23 reads.
+
 Cases
 -----
 
@@ -188,6 +220,64 @@ symbol. Symbol 0 after a restart must wait for chips 0 to 15 of the new slot,
 and must not wait when they were written before the restart. A sample word with the first flag in mid-slot is taken without the
 hold check, so the testbench checks the hold of chip 0 only outside a slot.
 
+The partition testbench ``tb/pair_tb.sv`` drives one ``antenna_pair`` at its
+own ports, as the top would, and compares its tap stream with a partition case
+word by word. You run it with ``make sim-pair``. Its four sign-off runs take
+well under a second together. From the third edge after reset on, every cycle
+is checked as follows:
+
+- ``status_alive`` is high.
+- ``tap_valid`` is high only while a started set still has words to send, and
+  never before the last update pass of its symbol (768 cycles after
+  ``command_start`` at 8 chips a pass). Each word and ``tap_last`` must equal
+  the model's.
+- No tap word leaves more than 5 cycles after ``tap_stop`` rises.
+- ``status_done`` is a one-cycle pulse, once for each start, no earlier than
+  the symbol's pass cycles (1,024 at 8 chips a pass) and no later than 1,440
+  cycles after the start.
+- ``status_seeds_complete`` is low until tap 255 of a set has been sent, and
+  high from 8 cycles after it.
+- ``status_set_free`` is high while fewer than four sets hold unread taps,
+  once that count has been steady for 8 cycles. It is low once the partition
+  is idle with four such sets, unless the oldest set is within 12 taps of its
+  end.
+
+``tap_data`` and ``tap_last`` are not checked while ``tap_valid`` is low. The
+testbench sends a symbol's chips only after the samples that it reads and
+while ``status_set_free`` is high. A run fails after 4,000 cycles without a tap
+word or done pulse, and after 150,000 cycles in all.
+
+=======================  ============  ========================================
+Partition run            Case          Checks
+=======================  ============  ========================================
+``+test=reset``          none          ``status_alive`` low in reset and high
+                                       from the third edge after release,
+                                       after power-on, an asynchronous
+                                       reassertion and a pulse shorter than a
+                                       cycle
+``+test=stream``         pair_mixed    every word, with the beats back to back
+                                       as the top sends them: 256 seed beats
+                                       in a row, two sample beats every 4
+                                       cycles, the step beats from the second
+                                       cycle after done and the start in the
+                                       cycle after the last chip beat;
+                                       ``tap_stop`` low
+``+test=gaps +seed=N``   pair_mixed    every word, with random idle cycles
+                                       between seed, sample, step, midamble
+                                       and chip beats and before the start,
+                                       and random data, kinds and first flags
+                                       on idle cycles; 40 random seed taps
+                                       first, restarted by the real set;
+                                       ``tap_stop`` high for 1 to 8 cycles at
+                                       random, and held from word 64 of
+                                       symbol 2 until the ring has been full
+                                       for 300 cycles. Sign-off runs seeds 1
+                                       and 2.
+=======================  ============  ========================================
+
+Gaps between step beats must leave the step-beat count alone. The top never
+sends them, so only ``+test=gaps`` shows a count that moves on idle cycles.
+
 Assertions in the RTL check that a tap read and write-back never meet on one
 address of ``u_taps``, that seed writes never overlap a pass, that the stream
 never reads an unwritten snapshot word, and that the collector FIFO never
@@ -245,6 +335,10 @@ without reset                        ``hold_load`` before any sample read is
 without reset                        which is reset, so a chip left from
                                      before the reset is never valid, and an
                                      invalid chip gives a zero product.
+``error_unit``: one error-store      The entry is then written on the
+gate clocked on the inverted clock   falling edge, half a cycle early, with
+                                     the same enable and data. The update
+                                     pass reads it at least 256 cycles later.
 ``step_control``: bit 13 of the      Every power estimate stays between 820
 power update stuck at 0              and 7,380, below 8,192.
 ``symbol_sequencer``: ``beat``       ``beat`` is 0 whenever the sequencer is

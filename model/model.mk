@@ -5,7 +5,9 @@
 # regenerate every case folder
 cases:
 	python3 -B model/make_cases.py
+	python3 -B model/make_pair_cases.py
 
 # check the model and the case files
 model-test:
 	python3 -B -m pytest -q -p no:cacheprovider model
+	python3 -B model/make_pair_cases.py --check
