@@ -233,7 +233,12 @@ proc double_trunk_vias {trunk_nets layers clearance rounds folder} {
         incr widened $paths
       }
       detailed_route -check_only -output_drc $folder/reports/trunk.drc.rpt -verbose 0
-      set markers [read_markers $folder/reports/trunk.drc.rpt]
+      set markers {}
+      foreach marker [read_markers $folder/reports/trunk.drc.rpt] {
+        if {[llength [lmap name [lindex $marker 0] {expr {$name in $names ? $name : [continue]}}]] > 0} {
+          lappend markers $marker
+        }
+      }
       puts "route: trunk cycle $cycle round $round, $doubled vias doubled, $widened paths widened,\
         [llength $markers] markers"
       if {[llength $markers] == 0} {

@@ -118,6 +118,12 @@ puts "grid: $drawn TopMetal1 straps drawn over the partitions' supply pins"
 # on the south. A tap of the outer ring's net runs on TopMetal2 straight into
 # its ring. A tap of the inner ring's net crosses under the outer ring on
 # TopMetal1 and climbs back to TopMetal2 on the inner ring.
+#
+# The south taps are wider. The outer ring lies closer to the south edge, so
+# the inner net's pin there leaves room for only three rows of vias, and those
+# must carry a whole tap's current. A crossing may overlap its own net's
+# straps, so a south crossing fills the gap between two straps of the other
+# net.
 set tech [ord::get_db_tech]
 foreach via [$tech getVias] {
   if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
@@ -129,12 +135,42 @@ set cut_layer [$tech findLayer TopVia2]
 set via_pitch [expr {[$cut_layer getWidth] + [$cut_layer getSpacing]}]
 set via_margin [expr {([[$tap_via getBBox] dx] + 1) / 2}]
 
-# Fill the overlap of two boxes with vias
+# vias that the grid already has between TopMetal1 and TopMetal2, as {x1 y1 x2 y2}
+set grid_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+        lappend grid_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Fill the overlap of two boxes with vias, clear of the grid's own
+#
+# A crossing may lie over a strap of its own net, where the grid already has
+# vias up to the ring.
 proc add_vias {swire x1 y1 x2 y2} {
-  global tap_via via_pitch via_margin
+  global tap_via via_pitch via_margin grid_vias
   for {set x [expr {$x1 + $via_margin}]} {$x <= $x2 - $via_margin} {incr x $via_pitch} {
     for {set y [expr {$y1 + $via_margin}]} {$y <= $y2 - $via_margin} {incr y $via_pitch} {
-      odb::dbSBox_create $swire $tap_via $x $y STRIPE
+      set clear 1
+      foreach box $grid_vias {
+        lassign $box left bottom right top
+        if {$x + $via_margin + $via_pitch > $left && $x - $via_margin - $via_pitch < $right &&
+            $y + $via_margin + $via_pitch > $bottom && $y - $via_margin - $via_pitch < $top} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $tap_via $x $y STRIPE
+      }
     }
   }
 }
@@ -155,7 +191,6 @@ foreach net_name {VDD VSS} {
 
 set die [$block getDieArea]
 set die_top [$die yMax]
-set tap_span [expr {round($tap_width * $micron)}]
 set tap_gap [expr {round(2 * $ring_spacing * $micron)}]
 set spacing [expr {round($ring_spacing * $micron)}]
 set layer_top [$tech findLayer TopMetal2]
@@ -167,25 +202,32 @@ foreach net_name {VDD VSS} {
   $bterm setSigType [$net getSigType]
   set tap_wire($net_name) [odb::dbSWire_create $net ROUTED]
 }
-# TopMetal1 shapes that a tap's crossing must keep clear of, as {x1 x2 y1 y2}
+# TopMetal1 shapes that a tap's crossing must keep clear of, as {x1 x2 y1 y2 net}
 set crossing_shapes {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $layer_cross} {
-        lappend crossing_shapes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        lappend crossing_shapes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $net_name]
       }
     }
   }
 }
 
-# Find the first place at or east of x where a crossing from x to x + width and from y1 to y2 clears every shape
-proc clear_crossing {x width y1 y2} {
+# Find the first place at or east of x where a crossing of a net clears every shape
+#
+# A shape of the crossing's own net may be overlapped, but never left a gap
+# narrower than the spacing.
+proc clear_crossing {x width y1 y2 net_name} {
   global crossing_shapes spacing
   foreach shape $crossing_shapes {
-    lassign $shape x1 x2 low high
-    if {$x1 < $x + $width + $spacing && $x2 > $x - $spacing && $low < $y2 && $high > $y1} {
-      return [clear_crossing [expr {$x2 + $spacing}] $width $y1 $y2]
+    lassign $shape x1 x2 low high owner
+    if {$low >= $y2 || $high <= $y1} {
+      continue
+    }
+    set gap [expr {max($x1 - ($x + $width), $x - $x2)}]
+    if {$owner ne $net_name && $gap < $spacing || $owner eq $net_name && $gap > 0 && $gap < $spacing} {
+      return [clear_crossing [expr {$x2 + $spacing}] $width $y1 $y2 $net_name]
     }
   }
   return $x
@@ -200,6 +242,8 @@ foreach {edge positions} [list north $tap_positions_north south $tap_positions_s
   lassign [dict get $sides $inner_net] inner_low inner_high
   set span_low [expr {$edge eq "north" ? $inner_low : 0}]
   set span_high [expr {$edge eq "north" ? $die_top : $inner_high}]
+  set tap_width [dict get $tap_widths $edge]
+  set tap_span [expr {round($tap_width * $micron)}]
   foreach fraction $positions {
     set centre [expr {round([$die dx] * $fraction / $micron) * $micron}]
 
@@ -212,7 +256,7 @@ foreach {edge positions} [list north $tap_positions_north south $tap_positions_s
 
     # move it further east, on whole microns, until its crossing meets no strap
     set offset [expr {$inner_net eq "VDD" ? -$tap_gap / 2 - $tap_span : $tap_gap / 2}]
-    set found [clear_crossing [expr {$centre + $offset}] $tap_span $span_low $span_high]
+    set found [clear_crossing [expr {$centre + $offset}] $tap_span $span_low $span_high $inner_net]
     set centre [expr {int(ceil(double($found - $offset) / $micron)) * $micron}]
     foreach net_name {VDD VSS} side {-1 1} {
       set x1 [expr {$side < 0 ? $centre - $tap_gap / 2 - $tap_span : $centre + $tap_gap / 2}]
@@ -235,7 +279,7 @@ foreach {edge positions} [list north $tap_positions_north south $tap_positions_s
       set low [expr {min($y1, $ring_low)}]
       set high [expr {max($y2, $ring_high)}]
       odb::dbSBox_create $tap_wire($net_name) $layer_cross $x1 $low $x2 $high STRIPE
-      lappend crossing_shapes [list $x1 $x2 $low $high]
+      lappend crossing_shapes [list $x1 $x2 $low $high $net_name]
       add_vias $tap_wire($net_name) $x1 $y1 $x2 $y2
       add_vias $tap_wire($net_name) $x1 $ring_low $x2 $ring_high
     }
