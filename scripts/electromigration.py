@@ -233,7 +233,7 @@ def judge_net(net, segments_path, wires, placed_vias, pins, blocks, layers):
             cut_between[(names[index - 1], names[index + 1])] = name
 
     items, on_pins, in_blocks, unmatched = [], 0, [], []
-    via_currents = defaultdict(float)
+    elements = defaultdict(float)
     with open(segments_path) as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
@@ -249,12 +249,11 @@ def judge_net(net, segments_path, wires, placed_vias, pins, blocks, layers):
                 cut = cut_between.get(pair)
                 if cut is None:
                     raise InputError(f"{segments_path}: no cut layer between {layer0} and {layer1}")
-                candidates = set(via_bins.near(cut, x0, y0) + via_bins.near(cut, x1, y1))
-                if not candidates:
+                lower = (x0, y0) if names.index(layer0) < names.index(layer1) else (x1, y1)
+                if not via_bins.near(cut, *lower):
                     unmatched.append(row)
                     continue
-                _, via = min((min(math.dist((x0, y0), via[1:3]), math.dist((x1, y1), via[1:3])), via) for via in candidates)
-                via_currents[via] += milliamperes
+                elements[(cut, *lower)] += milliamperes
                 continue
 
             found = [wire for wire in wire_bins.near(layer0, x0, y0)
@@ -292,8 +291,31 @@ def judge_net(net, segments_path, wires, placed_vias, pins, blocks, layers):
             items.append((milliamperes / limit, layer0, milliamperes, limit, f"{width:.2f} um wide at ({x0:.2f}, {y0:.2f})"))
 
     # The solver joins the layers at its own nodes, which can lie some way from
-    # the via that carries the current, so each via is held to the sum of the
-    # solver's connections that lie nearest to it.
+    # the vias, and it joins all the cuts of an array near a node into its
+    # elements. The elements are summed at their node on the lower layer, each
+    # via is given to the node nearest to it, and a node's current is shared
+    # over the cuts given to it. A node that no via is nearest to puts its whole
+    # current on the via nearest to it.
+    element_bins = Bins()
+    for key in elements:
+        reach = NEAREST_VIA_UM
+        element_bins.add(key[0], (key[1] - reach, key[2] - reach, key[1] + reach, key[2] + reach), key)
+    members = defaultdict(list)
+    for via in placed_vias:
+        nearby = [key for key in set(element_bins.near(via[0], via[1], via[2]))
+                  if math.dist(key[1:3], via[1:3]) <= NEAREST_VIA_UM]
+        if nearby:
+            members[min(nearby, key=lambda key: math.dist(key[1:3], via[1:3]))].append(via)
+    via_currents = defaultdict(float)
+    for key, milliamperes in elements.items():
+        group = members.get(key)
+        if not group:
+            _, via = min((math.dist(key[1:3], via[1:3]), via) for via in via_bins.near(key[0], *key[1:3]))
+            via_currents[via] += milliamperes
+            continue
+        cuts = sum(via[3] for via in group)
+        for via in group:
+            via_currents[via] += milliamperes * via[3] / cuts
     for via, milliamperes in via_currents.items():
         cut = via[0]
         if "dc_limit" not in layers[cut]:

@@ -98,3 +98,38 @@ def test_missing_currents_fail(tmp_path):
     completed, result = run(folder)
     assert completed.returncode == 1
     assert "is missing" in result
+
+
+# Nine single-cut vias in a 3 x 3 array where the straps cross, which the solver joins into one
+# element at its Metal5 node; the element carries the current of all nine.
+ARRAY_VIAS = "\n".join(
+    f"      NEW Metal5 0 + SHAPE STRIPE ( {50000 + dx} {10000 + dy} ) via5_6_2000_2000_1_1_840_840"
+    for dx in (-840, 0, 840) for dy in (-840, 0, 840))
+
+
+def write_array_case(folder, element_ma):
+    folder.mkdir(parents=True, exist_ok=True)
+    text = DEF.format(cuts=1).replace(
+        "      NEW Metal5 0 + SHAPE STRIPE ( 50000 10000 ) via5_6_2000_2000_1_1_840_840 ;", ARRAY_VIAS + " ;")
+    (folder / "grid.def").write_text(text)
+    rows = ["Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current",
+            "Metal5,0.0000,10.0000,Metal5,50.0000,10.0000,1.000e-03",
+            f"Metal5,50.0000,10.0000,TopMetal1,52.0000,12.0000,{element_ma * 1e-3:.3e}",
+            "TopMetal1,52.0000,12.0000,TopMetal1,52.0000,100.0000,1.000e-03",
+            "TopMetal1,80.0000,91.0000,TopMetal1,80.0000,99.0000,1.000e-04"]
+    (folder / "VDD.current.csv").write_text("\n".join(rows) + "\n")
+    return folder
+
+
+def test_joined_element_is_shared_over_its_cuts(tmp_path):
+    # 4.5 mA at 1.25 times over nine cuts is 0.625 mA a cut against 0.7 mA
+    completed, result = run(write_array_case(tmp_path, element_ma=4.5))
+    assert completed.returncode == 0
+    assert "TopVia1     89.3%" in completed.stdout
+
+
+def test_joined_element_over_its_cuts_fails(tmp_path):
+    # 5.4 mA at 1.25 times over nine cuts is 0.75 mA a cut against 0.7 mA
+    completed, result = run(write_array_case(tmp_path, element_ma=5.4))
+    assert completed.returncode == 1
+    assert "9 over" in result
