@@ -257,6 +257,10 @@ Port                       Width  Dir  Meaning
 ``scan_out``               8      out
 =========================  =====  ===  ======================================
 
+``status_alive`` rises on the third ``core_clk`` edge after ``core_rst_n`` is
+released, as the partition's own synchronizer lets go. ``tap_data`` and
+``tap_last`` carry no meaning while ``tap_valid`` is low.
+
 The partition accepts every beat it is sent, without a ready. The top sends
 samples and seeds only within the rules above and never while a pass runs
 (except sample beats), and the steps, midamble and chips of a symbol only

@@ -354,14 +354,40 @@ twice the minimum width with doubled vias on Metal4 and above. The partition's
 own tree is built with a skew bound, and the top balances its registers
 against the latency that the partition's timing view gives. Over every
 register of every level the insertion delay must be at most 5.1 ns and the
-skew at most 0.7 ns. ``reg_clk`` has its own tree and reaches only the
-register port's logic.
+skew at most 0.7 ns. A register's arrival is the mean of its early and late
+arrival at the clock pin, the insertion delay is the largest arrival from the
+port, and the skew is the spread of arrivals between registers. The trunk
+is every net from the ``core_clk`` port through the repeaters, the centre
+split and the branch delays to each partition's clock pin, and inside the
+partition the net from that pin to its root buffer. Its wires are at least
+twice the layer's minimum width, apart from tapers of at most 1.5 um into a
+pin, and every via from Metal4 up has two cuts or more. ``reg_clk`` has its
+own tree and reaches only the register port's logic.
 
 Power
 -----
 
 Each rail enters through five TopMetal2 taps on the die edge: three on the
 north edge near W/6, W/2 and 5W/6 and two on the south edge near W/4 and 3W/4.
+The two rails' taps stand side by side, VDD to the west, 10 um apart. The ring
+nearer the edge belongs to VDD, so a VSS tap crosses under it on TopMetal1 and
+climbs back to its own ring. Each pair is moved east from its nominal place
+until that crossing clears the VDD straps, and the one at W/2 further, clear
+of the channel's straps. The south taps are 36 um wide, because the VDD ring
+there leaves the VSS pin only 7.36 um of height for its vias; the north taps
+are 20 um wide.
+
+=======  ==========  ===========  ===========  ===========
+Edge     Nominal     Nominal x    VDD pin      VSS pin
+         place       (um)         centre (um)  centre (um)
+=======  ==========  ===========  ===========  ===========
+north    W/6         595.68       619.0        649.0
+north    W/2         1,787.04     1,879.0      1,909.0
+north    5W/6        2,978.40     2,988.0      3,018.0
+south    W/4         893.52       914.0        960.0
+south    3W/4        2,680.56     2,678.0      2,724.0
+=======  ==========  ===========  ===========  ===========
+
 TopMetal2 carries a ring and horizontal straps over the whole die. The top
 draws TopMetal1 straps exactly over each partition's TopMetal1 supply pins,
 and TopMetal1 and Metal5 straps over the strip and the channels.
