@@ -73,13 +73,16 @@ proc rebuild_trunk_wire {net layers clearance} {
     }
   }
 
-  # find the far ends of the wires at each point, layer by layer
+  # find the far ends of the wires at each point, layer by layer, and the points of each path
   set ends {}
+  set path_points {}
   set previous ""
+  set key ""
   foreach step $steps {
     set op [dict get $step op]
     if {$op == $odb::dbWireDecoder_PATH} {
       set previous ""
+      set key ""
     } elseif {$op == $odb::dbWireDecoder_POINT} {
       set layer [[dict get $step layer] getName]
       set point [dict get $step point]
@@ -88,23 +91,12 @@ proc rebuild_trunk_wire {net layers clearance} {
         dict lappend ends $layer,$point $previous
       }
       set previous $point
+      if {$key eq ""} {
+        set key "$name $point"
+      }
+      dict lappend path_points $key $point
     } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
       set previous [dict get $step point]
-    }
-  }
-
-  # record the points of each path
-  set path_points {}
-  set key ""
-  foreach step $steps {
-    set op [dict get $step op]
-    if {$op == $odb::dbWireDecoder_PATH} {
-      set key ""
-    } elseif {$op == $odb::dbWireDecoder_POINT} {
-      if {$key eq ""} {
-        set key "$name [dict get $step point]"
-      }
-      dict lappend path_points $key [dict get $step point]
     }
   }
 
