@@ -282,7 +282,9 @@ Assertions in the RTL check that a tap read and write-back never meet on one
 address of ``u_taps``, that seed writes never overlap a pass, that the stream
 never reads an unwritten snapshot word, and that the collector FIFO never
 overflows. They run in every testbench run, and a failed assertion fails the
-run.
+run. Each judges only once both the raw and the synchronized reset are high,
+because the gate-level runs start from random register values, and the
+synchronized reset has no defined value before its first clock edge.
 
 Coverage
 --------
