@@ -290,14 +290,14 @@ Size
 =====================  ===========  ===========  =========================
 Level                  Planned      Synthesized  Memories
 =====================  ===========  ===========  =========================
-``antenna_pair`` (x4)  24,000       23,901       4
-``tracker_top`` own    13,000       14,078       0
-Total                  about        109,700      16
+``antenna_pair`` (x4)  24,000       23,818       4
+``tracker_top`` own    13,000       14,130       0
+Total                  about        109,402      16
                        109,000
 =====================  ===========  ===========  =========================
 
 The first plan gave 16,000 cells a partition. Synthesis at 8 chips a pass
-gives 23,901 and at 16 gives 34,971, so 8 is kept and the planned size is
+gives 23,818 and at 16 gives 34,971, so 8 is kept and the planned size is
 corrected. The chip window (16 users of 31 chips) and the error store (32
 complex errors) account for most of the difference.
 
@@ -309,10 +309,10 @@ The partition is set by its south strip: ``u_taps`` (702.83 um),
 give a core 1,717.44 um wide. Its height follows from utilization, defined as
 standard-cell area (scan flops included, before the clock tree and repair)
 over the core area outside the macros and their halos. The synthesized
-partition has 541,600 um2 of cells after scan replacement, so 52% needs about
-1,041,500 um2 outside the memories, which gives a core 952.56 um tall and a
-die of 1,727.04 x 960.12 um. The tool's own figure, which counts the
-memories, reads 66.5% at that size.
+partition has 540,229 um2 of cells after scan replacement, so 52% needs about
+1,038,500 um2 outside the memories, which gives a core 948.78 um tall and a
+die of 1,727.04 x 956.34 um. The tool's own figure, which counts the
+memories, reads 66.7% at that size.
 
 The north strip holds ``u_sample_0`` and ``u_sample_1`` in R0 with their pins
 facing south. The south strip holds ``u_taps`` and ``u_snapshot`` in MX with
@@ -321,7 +321,9 @@ above ``u_taps``, the chip window next to the port slot and the error unit
 between the lanes and the sample memories. Channels beside the strips are
 blocked for placement. The memories block Metal1 to Metal4, so every signal
 pin and the clock sit in the port slot on the south edge, on Metal2 and
-Metal4 at a two-track spacing (218 signal pins in 204.9 um).
+Metal4 at a two-track spacing (218 signal pins in 204.9 um). The clock pin
+stands in the middle of the slot on Metal4, 0.4 um wide, with 4 um free on
+each side, so that the top's trunk reaches it with double cuts.
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
 and TopMetal1 straps over the whole partition, which are its supply pins.
@@ -331,7 +333,7 @@ Top floorplan
 
 The die is 1.5 times as wide as tall. Two partitions and a 29.76 um channel
 give the width with 45 um margins; the height is the width over 1.5, which
-leaves a 370.44 um strip between the rows of partitions. The die is
+leaves a 378.00 um strip between the rows of partitions. The die is
 3,574.08 x 2,381.40 um.
 
 ``u_pair0`` (north-west) is placed R0, ``u_pair1`` (north-east) MY,
