@@ -99,3 +99,51 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - n/a
      - n/a
      - `Function checks <2026-12-22-function.rst>`_
+   * - S1
+     - ``b875c47``, top configuration ``5e55fc3``
+     - both
+     - whole sign-off with ``--record`` and the own checks; partition
+       PASS, top FAIL on ``gatesim`` alone
+     - +0.721 / +2.181
+     - 0
+     - +0.086 / +0.022
+     - 0
+     - 0
+     - 607,869 / 667,765
+     - `Whole sign-off <2026-12-22-whole-signoff.rst>`_
+   * - CI
+     - ``fc413de``
+     - both
+     - ``.ci/run`` in a clean clone: 10 of 10 steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Whole sign-off <2026-12-22-whole-signoff.rst>`_
+   * - S2
+     - ``836c1c9``
+     - both
+     - whole sign-off with ``--record`` and the own checks; SIGNOFF PASS at
+       both levels
+     - +0.721 / +2.181
+     - 0
+     - +0.086 / +0.022
+     - 0
+     - 0
+     - 607,869 / 667,765
+     - `Whole sign-off <2026-12-22-whole-signoff.rst>`_
+
+RTL freeze
+----------
+
+The RTL is frozen at ``836c1c9``, on which run S2 signed off both levels. The
+last change before the freeze held the RTL assertions until the raw reset is
+released, called for by S1's report line::
+
+  fail synth/test=workload: fails from seed3: %Error: antenna_pair.sv:176:
+  Assertion failed in tracker_tb.dut.u_u_pair1: broadcast beat while the passes run
+
+Any later RTL change needs a reason from a report, a review or a failing
+test, named in its commit and in a record here.
