@@ -86,12 +86,6 @@ sources.VSS = [
   ["TopMetal2", 2729.14, 2.0], ["TopMetal2", 2734.29, 2.0], ["TopMetal2", 2739.43, 2.0]
 ]
 
-# The whole die runs the kit's main rules, as a release run does at this size.
-# The extra rules, which run on one core, take over an hour on a die of this
-# area; each partition's own run has them.
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
