@@ -62,7 +62,7 @@ reason = "asserted asynchronously and released through the reset synchroniser of
 
 # The supply enters only through the ten TopMetal2 taps, five a rail, three on
 # the north edge and two on the south. Each tap is fed at points about 5 um
-# apart across its pin (20 um north, 36 um south), 2 um inside the die edge, as
+# apart across its pin (20 um north, 28 um south), 2 um inside the die edge, as
 # a pad's contact would spread it.
 [power]
 # each partition draws what its own run measured on its workload
@@ -71,19 +71,19 @@ sources.VDD = [
   ["TopMetal2", 611.5, 2379.4], ["TopMetal2", 616.5, 2379.4], ["TopMetal2", 621.5, 2379.4], ["TopMetal2", 626.5, 2379.4],
   ["TopMetal2", 1871.5, 2379.4], ["TopMetal2", 1876.5, 2379.4], ["TopMetal2", 1881.5, 2379.4], ["TopMetal2", 1886.5, 2379.4],
   ["TopMetal2", 2980.5, 2379.4], ["TopMetal2", 2985.5, 2379.4], ["TopMetal2", 2990.5, 2379.4], ["TopMetal2", 2995.5, 2379.4],
-  ["TopMetal2", 898.57, 2.0], ["TopMetal2", 903.71, 2.0], ["TopMetal2", 908.86, 2.0], ["TopMetal2", 914.0, 2.0],
-  ["TopMetal2", 919.14, 2.0], ["TopMetal2", 924.29, 2.0], ["TopMetal2", 929.43, 2.0],
-  ["TopMetal2", 2662.57, 2.0], ["TopMetal2", 2667.71, 2.0], ["TopMetal2", 2672.86, 2.0], ["TopMetal2", 2678.0, 2.0],
-  ["TopMetal2", 2683.14, 2.0], ["TopMetal2", 2688.29, 2.0], ["TopMetal2", 2693.43, 2.0]
+  ["TopMetal2", 906.33, 2.0], ["TopMetal2", 911.0, 2.0], ["TopMetal2", 915.67, 2.0], ["TopMetal2", 920.33, 2.0],
+  ["TopMetal2", 925.0, 2.0], ["TopMetal2", 929.67, 2.0],
+  ["TopMetal2", 2670.33, 2.0], ["TopMetal2", 2675.0, 2.0], ["TopMetal2", 2679.67, 2.0], ["TopMetal2", 2684.33, 2.0],
+  ["TopMetal2", 2689.0, 2.0], ["TopMetal2", 2693.67, 2.0]
 ]
 sources.VSS = [
   ["TopMetal2", 641.5, 2379.4], ["TopMetal2", 646.5, 2379.4], ["TopMetal2", 651.5, 2379.4], ["TopMetal2", 656.5, 2379.4],
   ["TopMetal2", 1901.5, 2379.4], ["TopMetal2", 1906.5, 2379.4], ["TopMetal2", 1911.5, 2379.4], ["TopMetal2", 1916.5, 2379.4],
   ["TopMetal2", 3010.5, 2379.4], ["TopMetal2", 3015.5, 2379.4], ["TopMetal2", 3020.5, 2379.4], ["TopMetal2", 3025.5, 2379.4],
-  ["TopMetal2", 944.57, 2.0], ["TopMetal2", 949.71, 2.0], ["TopMetal2", 954.86, 2.0], ["TopMetal2", 960.0, 2.0],
-  ["TopMetal2", 965.14, 2.0], ["TopMetal2", 970.29, 2.0], ["TopMetal2", 975.43, 2.0],
-  ["TopMetal2", 2708.57, 2.0], ["TopMetal2", 2713.71, 2.0], ["TopMetal2", 2718.86, 2.0], ["TopMetal2", 2724.0, 2.0],
-  ["TopMetal2", 2729.14, 2.0], ["TopMetal2", 2734.29, 2.0], ["TopMetal2", 2739.43, 2.0]
+  ["TopMetal2", 944.33, 2.0], ["TopMetal2", 949.0, 2.0], ["TopMetal2", 953.67, 2.0], ["TopMetal2", 958.33, 2.0],
+  ["TopMetal2", 963.0, 2.0], ["TopMetal2", 967.67, 2.0],
+  ["TopMetal2", 2708.33, 2.0], ["TopMetal2", 2713.0, 2.0], ["TopMetal2", 2717.67, 2.0], ["TopMetal2", 2722.33, 2.0],
+  ["TopMetal2", 2727.0, 2.0], ["TopMetal2", 2731.67, 2.0]
 ]
 
 [[macro]]

@@ -121,9 +121,8 @@ puts "grid: $drawn TopMetal1 straps drawn over the partitions' supply pins"
 #
 # The south taps are wider. The outer ring lies closer to the south edge, so
 # the inner net's pin there leaves room for only three rows of vias, and those
-# must carry a whole tap's current. A crossing may overlap its own net's
-# straps, so a south crossing fills the gap between two straps of the other
-# net.
+# must carry a whole tap's current. They stay under the 30 um above which
+# TopMetal1 needs slits.
 set tech [ord::get_db_tech]
 foreach via [$tech getVias] {
   if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
@@ -216,8 +215,9 @@ foreach net_name {VDD VSS} {
 
 # Find the first place at or east of x where a crossing of a net clears every shape
 #
-# A shape of the crossing's own net may be overlapped, but never left a gap
-# narrower than the spacing.
+# A shape of the crossing's own net may lie wholly inside it, but never stick
+# out of it, which would widen the metal past the width that needs slits, nor
+# leave a gap narrower than the spacing.
 proc clear_crossing {x width y1 y2 net_name} {
   global crossing_shapes spacing
   foreach shape $crossing_shapes {
@@ -226,7 +226,8 @@ proc clear_crossing {x width y1 y2 net_name} {
       continue
     }
     set gap [expr {max($x1 - ($x + $width), $x - $x2)}]
-    if {$owner ne $net_name && $gap < $spacing || $owner eq $net_name && $gap > 0 && $gap < $spacing} {
+    set inside [expr {$x1 >= $x && $x2 <= $x + $width}]
+    if {$gap < $spacing && ($owner ne $net_name || !$inside)} {
       return [clear_crossing [expr {$x2 + $spacing}] $width $y1 $y2 $net_name]
     }
   }

@@ -34,7 +34,7 @@ set strip_strap_width 4.0
 set strip_strap_pitch 50.4
 set band_strap_width 2.0
 set band_strap_rows 8
-set tap_widths {north 20.0 south 36.0}
+set tap_widths {north 20.0 south 28.0}
 set tap_positions_north {0.1667 0.5 0.8333}
 set tap_positions_south {0.25 0.75}
 
