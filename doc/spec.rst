@@ -375,9 +375,9 @@ The two rails' taps stand side by side, VDD to the west, 10 um apart. The ring
 nearer the edge belongs to VDD, so a VSS tap crosses under it on TopMetal1 and
 climbs back to its own ring. Each pair is moved east from its nominal place
 until that crossing clears the VDD straps, and the one at W/2 further, clear
-of the channel's straps. The south taps are 36 um wide, because the VDD ring
-there leaves the VSS pin only 7.36 um of height for its vias; the north taps
-are 20 um wide.
+of the channel's straps. The south taps are 28 um wide, because the VDD ring
+there leaves the VSS pin only 7.36 um of height for its vias, and stay under
+the 30 um above which TopMetal1 needs slits; the north taps are 20 um wide.
 
 =======  ==========  ===========  ===========  ===========
 Edge     Nominal     Nominal x    VDD pin      VSS pin
@@ -386,8 +386,8 @@ Edge     Nominal     Nominal x    VDD pin      VSS pin
 north    W/6         595.68       619.0        649.0
 north    W/2         1,787.04     1,879.0      1,909.0
 north    5W/6        2,978.40     2,988.0      3,018.0
-south    W/4         893.52       914.0        960.0
-south    3W/4        2,680.56     2,678.0      2,724.0
+south    W/4         893.52       918.0        956.0
+south    3W/4        2,680.56     2,682.0      2,720.0
 =======  ==========  ===========  ===========  ===========
 
 TopMetal2 carries a ring and horizontal straps over the whole die. The top

@@ -69,11 +69,19 @@ hardened block's power comes only from its Liberty unless
 ``power.macro_mw`` gives it. The configuration now gives each partition its
 own run's 28.86 mW, and the top draws 123.6 mW.
 
-The south taps were also widened from 20 to 36 um, the widest that fits
-between two VDD straps once a VSS crossing may overlap VSS straps, because
-the VDD ring leaves the south VSS pins only 7.36 um of height for their vias.
-Vias that the grid already has where a crossing overlaps a strap are left
-alone; the first build without that rule gave 67 cut-spacing markers.
+The south taps were also widened from 20 to 36 um, because the VDD ring
+leaves the south VSS pins only 7.36 um of height for their vias, and a VSS
+crossing was allowed to overlap VSS straps. Vias that the grid already has
+where a crossing overlaps a strap are left alone; the first build without
+that rule gave 67 cut-spacing markers. Runs S1 and S2 signed off this grid,
+but the top's DRC in them ran the kit's main rules alone. With the extra
+rules (run S3) the 36 um TopMetal1 crossings broke the slit rule::
+
+  fail rule/Slt.c.TM1: 2 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+       at (960.00, 20.68) in tracker_top, (2724.00, 20.68) in tracker_top
+
+The south taps are now 28 um, and a crossing may hold a strap of its own rail
+only wholly inside it, so that no strap can widen it (run S4).
 
 =====================================  =============  ==============
 Current check, top, VSS TopVia2        Before         After
@@ -107,28 +115,35 @@ command on ``836c1c9``, after the assertion change. The build folder was
 empty before ``S1``, and a clean clone of ``5e55fc3`` rebuilt both levels to
 DEF and GDS files equal to the signed-off ones byte for byte.
 
+S2 ran the top's DRC on the kit's main rules alone. ``S3`` was the top's
+whole run with the extra rules too, on ``91819a3``: it failed ``drc`` on the
+slit rule of the south tap crossings (see Supply taps). ``S4`` was the top's
+whole run with ``--record`` on ``0e4c9c9``, with 28 um south taps and every
+DRC rule, followed by ``make checks`` on S2's partition run and S4. The
+table gives the partition from S2 and the top from S4.
+
 ::
 
-  SIGNOFF PASS antenna_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
-  SIGNOFF PASS tracker_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS antenna_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record   (S2)
+  SIGNOFF PASS tracker_top: 30 passed; not applicable: frozen, rebuilt, faults, record                   (S4)
 
 ==========================  ================  ================
-Figure (S2)                 antenna_pair      tracker_top
+Figure                      antenna_pair, S2  tracker_top, S4
 ==========================  ================  ================
-Setup, func, slow (ns)      +0.721            +2.181
-Setup, func, typical (ns)   +3.086            +2.850
-Setup, func, fast (ns)      +3.488            +3.233
-Setup, shift, slow (ns)     +18.317           +7.714
-Hold, func, slow (ns)       +0.216            +0.260
-Hold, func, typical (ns)    +0.133            +0.131
-Hold, func, fast (ns)       +0.086            +0.022
-Hold, shift, fast (ns)      +0.086            +0.022
-Clock latency, slow (ns)    1.600             2.796
-Clock skew, slow (ns)       0.157             0.200
-Port skew, slow (ns)        0.051             0.058
-IR drop at peak, worst (%)  0.030 (VSS)       0.406 (VSS)
+Setup, func, slow (ns)      +0.721            +2.147
+Setup, func, typical (ns)   +3.086            +2.886
+Setup, func, fast (ns)      +3.488            +3.251
+Setup, shift, slow (ns)     +18.317           +7.719
+Hold, func, slow (ns)       +0.216            +0.284
+Hold, func, typical (ns)    +0.133            +0.133
+Hold, func, fast (ns)       +0.086            +0.039
+Hold, shift, fast (ns)      +0.086            +0.039
+Clock latency, slow (ns)    1.600             2.782
+Clock skew, slow (ns)       0.157             0.167
+Port skew, slow (ns)        0.051             0.062
+IR drop at peak, worst (%)  0.030 (VSS)       0.444 (VSS)
 Power (mW)                  28.86             123.6
-DRC                         clean, 1,637 s    clean, 477 s
+DRC, main and extra rules   clean, 1,637 s    clean, 2,052 s
 LVS                         clean             clean
 Coverage, lines / branches  100% / 99.5%      100% / 100%
 Mutants, all / control      27/30, 18/20      27/30, 19/20
@@ -138,19 +153,16 @@ Synthesized cells           23,818            14,130
 The partition's worst setup path runs from ``u_pass_control.stage_pass_q[3]``
 to a lane's product register (+0.721 ns, against +1.024 ns in the first route
 run), and its worst hold is at the sample memory's enable (+0.086 ns). The
-top's worst hold is inside the tap collector's east arm (+0.022 ns at the
-fast corner). The top's DRC ran the kit's main rules alone (590 rules)::
+top's worst hold is inside the tap collector's east arm (+0.039 ns at the
+fast corner).
 
-  note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
-  note: density was not checked
+The project's checks on S2 and S4::
 
-The project's checks, from the same run::
-
-  all            flat_timing      pass     setup 0.720 ns, hold 0.022 ns, latency 3.050 ns, skew 0.357 ns
-  all            ir_levels        pass     0.546% at 1.25 times peak over 2 levels (limit 2.0%)
+  all            flat_timing      pass     setup 0.720 ns, hold 0.039 ns, latency 3.041 ns, skew 0.358 ns
+  all            ir_levels        pass     0.593% at 1.25 times peak over 2 levels (limit 2.0%)
   antenna_pair   electromigration pass     worst 19.9% of half the DC limit at 1.25 times peak, 350193 items
-  tracker_top    electromigration pass     worst 21.2% of half the DC limit at 1.25 times peak, 391249 items
-  tracker_top    clock_trunk      pass     19 nets, 235 wires, 284 vias, 0 misses
+  tracker_top    electromigration pass     worst 22.8% of half the DC limit at 1.25 times peak, 391197 items
+  tracker_top    clock_trunk      pass     19 nets, 234 wires, 277 vias, 0 misses
   antenna_pair   scan_shift       pass     8 of 8 chains, 5683 flops
   tracker_top    scan_shift       pass     8 of 8 chains, 30471 flops
   tracker_top    reset_unknown    pass     3787 samples, none unknown
@@ -163,8 +175,11 @@ Not checked
 -----------
 
 Neither level has metal fill, so the kit's density rules were not run. The
-top's DRC left out the extra rules, which the partitions' runs include. The
-partition's router check lists four redundant Metal1 wiring loops
+kit's antenna deck in a stricter form (a driver joined only on a higher metal
+not counted as a diode) was started on S2's top GDS and stopped unfinished
+after 90 minutes, so its result is not known; the sign-off antenna check
+passes at both levels. ``make signoff`` ran end to end in S1 and S2, not after
+the tap fix of S4. The partition's router check lists four redundant Metal1 wiring loops
 (``_11839_``, ``seed_data[25]``, ``net1001``, ``net4614``) and two places where
 a wire lies inside the triple spacing of the partition's clock-net rule;
 neither is a fault under the technology rules, which the sign-off routing and

@@ -135,6 +135,31 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 607,869 / 667,765
      - `Whole sign-off <2026-12-22-whole-signoff.rst>`_
 
+   * - S3
+     - ``91819a3``
+     - tracker_top
+     - whole sign-off with the kit's extra DRC rules: FAIL on ``drc``
+       (Slt.c.TM1 at the two south VSS tap crossings)
+     - +2.181
+     - 0
+     - +0.022
+     - 0
+     - 2 markers
+     - 667,765
+     - `Whole sign-off <2026-12-22-whole-signoff.rst>`_
+   * - S4
+     - ``0e4c9c9``
+     - tracker_top
+     - whole sign-off with ``--record``, every DRC rule, and the own
+       checks: SIGNOFF PASS
+     - +2.147
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 667,748
+     - `Whole sign-off <2026-12-22-whole-signoff.rst>`_
+
 RTL freeze
 ----------
 

@@ -16,16 +16,16 @@ antenna_pair,timed_endpoints,29159
 antenna_pair,wire_length_um,1.79387e+06
 tracker_top,bench_latency_cycles,1066
 tracker_top,bench_symbol_cycles,1066
-tracker_top,cell_area_um2,667765
+tracker_top,cell_area_um2,667748
 tracker_top,core_area_um2,1.26422e+06
 tracker_top,die_area_um2,8.51131e+06
 tracker_top,excepted_endpoints,364
 tracker_top,exceptions,17
-tracker_top,hold_slack_ns,0.022324
+tracker_top,hold_slack_ns,0.039144
 tracker_top,max_delays_ns,41.23
 tracker_top,period_ns,8.68
-tracker_top,power_mw,123.619
-tracker_top,setup_slack_ns,2.18101
+tracker_top,power_mw,123.616
+tracker_top,setup_slack_ns,2.14745
 tracker_top,synth_cells,14130
 tracker_top,timed_endpoints,35108
-tracker_top,wire_length_um,2.28108e+06
+tracker_top,wire_length_um,2.28123e+06
