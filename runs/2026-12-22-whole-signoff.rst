@@ -168,8 +168,10 @@ The project's checks on S2 and S4::
   tracker_top    reset_unknown    pass     3787 samples, none unknown
   SIGNOFF PASS
 
-CI (``.ci/run``) passed 10 of 10 steps in a clean clone of ``fc413de`` with an
-empty ``HOME``, in about seven minutes.
+CI (``.ci/run``) passed 10 of 10 steps with an empty ``HOME`` in clean clones
+of ``fc413de`` and of ``a9db3da``, in about seven minutes each. A clean clone
+of ``a9db3da`` rebuilt both levels to DEF and GDS files equal to those that
+S2 and S4 signed off, byte for byte.
 
 Not checked
 -----------

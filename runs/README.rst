@@ -112,9 +112,9 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 607,869 / 667,765
      - `Whole sign-off <2026-12-22-whole-signoff.rst>`_
    * - CI
-     - ``fc413de``
+     - ``fc413de``, ``a9db3da``
      - both
-     - ``.ci/run`` in a clean clone: 10 of 10 steps
+     - ``.ci/run`` in a clean clone: 10 of 10 steps, both times
      - n/a
      - n/a
      - n/a
