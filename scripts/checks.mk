@@ -65,6 +65,28 @@ check-clock-trunk:
 	  $(foreach lef,$(CHECK_TECH_LEF) $(CHECK_CELL_LEF) $(CHECK_MEMORY_LEF) $(CHECK_PARTITION_LEF),--lef $(lef)) \
 	  --port core_clk --partition antenna_pair --result $(CHECK_RESULTS)/tracker_top.clock_trunk
 
+# Stricter antenna deck on each level's final GDS
+#
+# The deck is derived from the kit's own antenna deck at run time, and the top
+# takes long, so this runs apart from the other checks, both levels at once.
+STRICT_ANTENNA_THREADS ?= 4
+STRICT_ANTENNA_GDS ?= antenna_pair=build/antenna_pair/final.gds tracker_top=build/tracker_top/final.gds
+
+.PHONY: check-strict-antenna
+check-strict-antenna:
+	@mkdir -p $(CHECK_RESULTS) $(CHECKS)/strict_antenna
+	@rm -f $(CHECK_RESULTS)/*.strict_antenna
+	@status=0; pids=""; \
+	for entry in $(STRICT_ANTENNA_GDS); do \
+	  level=$${entry%%=*}; gds=$${entry#*=}; \
+	  echo "strict antenna: $$level on $$gds, log in $(CHECKS)/strict_antenna/$$level.log"; \
+	  python3 -B scripts/strict_antenna.py --gds $$gds --topcell $$level --work $(CHECKS)/strict_antenna/$$level \
+	    --threads $(STRICT_ANTENNA_THREADS) --result $(CHECK_RESULTS)/$$level.strict_antenna \
+	    > $(CHECKS)/strict_antenna/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -m1 -H "" $(CHECK_RESULTS)/*.strict_antenna; exit $$status
+
 # All checks and the table
 checks:
 	-@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
@@ -79,7 +101,7 @@ signoff-summary:
 checks-test:
 	python3 -B -m pytest -q -p no:cacheprovider tests/test_ir_levels.py tests/test_electromigration.py \
 	  tests/test_clock_trunk.py tests/test_flat_timing.py tests/test_scan_shift.py tests/test_reset_unknown.py \
-	  tests/test_signoff_summary.py
+	  tests/test_signoff_summary.py tests/test_strict_antenna.py
 
 # Whole sign-off, partition first
 #
