@@ -25,6 +25,8 @@ comma := ,
 -include tools/checks.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include tools/views.mk
+-include scripts/power.mk
 
 # Content stamps
 #

@@ -400,6 +400,16 @@ shared as 1.0% at the top and 0.6% in each partition. Current at 1.25 times
 peak must stay under half of the technology LEF's DC limit in every stripe,
 ring and via, for fifteen years at 110 C junction.
 
+The SRAM macros are read as their LEF abstracts, which hold their supply pins
+but not their internal grid, so the solution ends at a macro's pins. The worst
+drop, the drop with the levels added and the drop maps therefore include the
+drop up to each macro's supply pins and nothing inside the macro. The current
+check judges the straps and vias that feed those pins, and it leaves out the
+current that the solver places inside a macro's outline. You should treat the
+drop and current density inside a macro as not analysed. The top reads each
+partition as its abstract in the same way, which is why the partition's own
+worst drop is added to the top's drop at that copy.
+
 Test
 ----
 

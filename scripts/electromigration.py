@@ -325,6 +325,45 @@ def judge_net(net, segments_path, wires, placed_vias, pins, blocks, layers):
     return items, on_pins, in_blocks, unmatched
 
 
+def read_level(def_file, lef_paths, nets):
+    """LEF layers and the supply wires, vias, pins and blocks of one level's DEF."""
+    layers, vias, macros = read_lef(lef_paths)
+    if not any("dc_limit" in layer for layer in layers.values()):
+        raise InputError(f"{lef_paths[0]} gives no DC current limit")
+    wires, placed_vias, pins, blocks = read_def(def_file, layers, vias, macros, nets)
+    return {"layers": layers, "macros": macros, "wires": wires, "vias": placed_vias, "pins": pins, "blocks": blocks}
+
+
+def judge_supply(name, def_file, currents, net, level):
+    """Items of one net from the solver's segment currents, none of them left off the grid."""
+    segments = Path(currents) / f"{net}.current.csv"
+    if not segments.is_file():
+        raise InputError(f"{segments} is missing")
+    wires, placed_vias = level["wires"][net], level["vias"][net]
+    if not wires:
+        raise InputError(f"{def_file} has no wires of {net}")
+    print(f"electromigration: {name} {net}: {len(wires)} wires, {len(placed_vias)} vias", flush=True)
+    items, on_pins, in_blocks, unmatched = judge_net(net, segments, wires, placed_vias, level["pins"], level["blocks"],
+                                                     level["layers"])
+    if unmatched:
+        raise InputError(f"{len(unmatched)} segments of {net} lie on no wire, via or macro pin, "
+                         f"such as {','.join(unmatched[0])}")
+    if not items:
+        raise InputError(f"{segments} holds no segment")
+    print(f"electromigration: {name} {net}: {len(items)} wires and vias judged, {on_pins} segments "
+          f"into cell or macro pins, {len(in_blocks)} inside macros (up to {max(in_blocks, default=0):.3g} mA)")
+    return items
+
+
+def worst_by_layer(items, layers):
+    """The worst item of every layer that has a DC limit, in LEF order, None where the net has none."""
+    worst = {}
+    for item in items:
+        if item[1] not in worst or item[0] > worst[item[1]][0]:
+            worst[item[1]] = item
+    return [(name, worst.get(name)) for name, layer in layers.items() if "dc_limit" in layer]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -337,27 +376,12 @@ def main():
 
     verdict, figure = "fail", "not run"
     try:
-        layers, vias, macros = read_lef(arguments.lef)
-        if not any("dc_limit" in layer for layer in layers.values()):
-            raise InputError(f"{arguments.lef[0]} gives no DC current limit")
         print(f"electromigration: {arguments.level}: reading {arguments.def_file}", flush=True)
-        wires, placed_vias, pins, blocks = read_def(arguments.def_file, layers, vias, macros, arguments.net)
+        level = read_level(arguments.def_file, arguments.lef, arguments.net)
+        layers = level["layers"]
         worst_use, misses, counted = 0.0, 0, 0
         for net in arguments.net:
-            segments = Path(arguments.currents) / f"{net}.current.csv"
-            if not segments.is_file():
-                raise InputError(f"{segments} is missing")
-            if not wires[net]:
-                raise InputError(f"{arguments.def_file} has no wires of {net}")
-            print(f"electromigration: {arguments.level} {net}: {len(wires[net])} wires, {len(placed_vias[net])} vias", flush=True)
-            items, on_pins, in_blocks, unmatched = judge_net(net, segments, wires[net], placed_vias[net], pins, blocks, layers)
-            if unmatched:
-                raise InputError(f"{len(unmatched)} segments of {net} lie on no wire, via or macro pin, "
-                                 f"such as {','.join(unmatched[0])}")
-            if not items:
-                raise InputError(f"{segments} holds no segment")
-            print(f"electromigration: {arguments.level} {net}: {len(items)} wires and vias judged, {on_pins} segments "
-                  f"into cell or macro pins, {len(in_blocks)} inside macros (up to {max(in_blocks, default=0):.3g} mA)")
+            items = judge_supply(arguments.level, arguments.def_file, arguments.currents, net, level)
 
             # worst items of each layer
             by_layer = defaultdict(list)

@@ -3,12 +3,14 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
 
 PEAK_MARGIN = 1.25
 LIMIT_PCT = 2.0
+SUPPLY_V = 1.2
 
 
 class ReportError(Exception):
@@ -41,6 +43,43 @@ def read_drops(path):
     if not drops:
         raise ReportError(f"{path}: the ir check names no rail")
     return report.get("name", Path(path).parent.name), drops
+
+
+def read_voltages(path, nominal_v):
+    """Instance, layer, place in um and drop in mV at each node of one rail's voltage file."""
+    if not Path(path).is_file():
+        raise ReportError(f"{path} is missing")
+    nodes = []
+    with open(path) as stream:
+        header = stream.readline().strip().split(",")
+        if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            raise ReportError(f"{path} has no voltage table header")
+        for number, line in enumerate(stream, start=2):
+            fields = line.rstrip("\n").split(",")
+            try:
+                if len(fields) != 6:
+                    raise ValueError(f"{len(fields)} fields")
+                x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
+                if not all(map(math.isfinite, (x, y, volts))):
+                    raise ValueError("not a number")
+            except ValueError as error:
+                raise ReportError(f"{path}:{number}: unreadable node ({error}): {line.strip()[:80]!r}")
+            drop = nominal_v - volts if nominal_v > 0 else volts - nominal_v
+            nodes.append((fields[0], fields[2], x, y, 1e3 * drop))
+    if not nodes:
+        raise ReportError(f"{path} holds no node")
+    return nodes
+
+
+def add_levels(partition_mv, top_mv_at_copies):
+    """The partition's worst drop plus the top's drop at each copy, in mV and percent at 1.25 times peak."""
+    sums = {}
+    for copy, top_mv in top_mv_at_copies.items():
+        total = PEAK_MARGIN * (partition_mv + top_mv)
+        percent = 100 * total / (1e3 * SUPPLY_V)
+        sums[copy] = {"partition_mv": PEAK_MARGIN * partition_mv, "top_mv": PEAK_MARGIN * top_mv,
+                      "mv": total, "pct": percent, "pass": percent <= LIMIT_PCT}
+    return sums
 
 
 def main():
