@@ -103,11 +103,18 @@ Exceptions
 ================================  =============================================
 Exception                         Reason
 ================================  =============================================
-``set_max_delay 8.68``            ``reg_clk`` and ``core_clk`` are asynchronous
-``-ignore_clock_latency`` and     and meet only in the register block's
-``set_false_path -hold`` between  handshake. One ``core_clk`` period lets a
-the clocks                        held word land before the request that
-                                  qualifies it leaves its synchronizer.
+``set_max_delay 8.68``            In the functional mode ``reg_clk`` and
+``-ignore_clock_latency`` and     ``core_clk`` are asynchronous and meet only
+``set_false_path -hold`` between  in the register block's handshake. One
+the clocks, func mode only        ``core_clk`` period lets a held word land
+                                  before the request that qualifies it leaves
+                                  its synchronizer.
+``set_false_path -hold`` from     In shift mode ``scan_en`` is 1, so every
+``reg_clk`` to the D pins of the  scan flop takes its scan input and these D
+register block's ``core_write``,  pins carry no data. The ``reg_clk`` tree
+``core_addr``, ``core_wdata``     arrives about 1.5 ns before the ``core_clk``
+and request synchronizer flops,   tree, so their hold would otherwise fail by
+shift mode only                   up to 1.24 ns.
 ``set_max_delay`` from the        The resets are asserted asynchronously and
 reset ports, one period of their  released through a synchronizer at each
 own clock, with no hold           level. The bound keeps the releases within a
@@ -115,9 +122,29 @@ own clock, with no hold           level. The bound keeps the releases within a
                                   ``status_alive`` from every partition.
 ================================  =============================================
 
-The crossing bounds stand in both modes, because the functional data pins of
-the scan flops are still checked while they shift. There are no clock groups
-and no false paths across whole clocks, so every crossing keeps its bound.
+There are no clock groups and no false paths across whole clocks, so every
+crossing keeps its bound.
+
+Scan shift crossing
+-------------------
+
+In shift mode the tester drives ``core_clk`` and ``reg_clk`` from one edge at
+the same 40 ns period, and the SDC times them as one synchronous pair with no
+exception on the scan path. The only scan path between the clocks is chain 7,
+from the last ``core_clk`` flop through the lockup latch ``scan_lockup_7``
+(open while ``core_clk`` is low) to the first ``reg_clk`` flop. The latch
+holds the data for half a period, so the crossing has about 20 ns of setup
+and of hold margin. Its slack over both levels, from the flat timing check:
+
+=======  ===========  ==========  =========================================
+Corner   Setup slack  Hold slack  Endpoint
+=======  ===========  ==========  =========================================
+slow     17.109 ns    21.957 ns   ``u_register_block.held_addr[9]``, SCD
+fast     18.493 ns    20.933 ns   ``u_register_block.held_addr[9]``, SCD
+=======  ===========  ==========  =========================================
+
+These figures come from ``make check-flat-timing`` on the layouts of runs S2
+and S4 (commit ``0e4c9c9``) with these constraints.
 
 Checking the constraints
 ------------------------

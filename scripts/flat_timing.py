@@ -18,7 +18,8 @@ def read_report(path):
     """Figures of one corner's report, by key and clock."""
     if not Path(path).is_file():
         raise ReportError(f"{path} is missing")
-    report = {"registers": {}, "level_registers": {}, "latency_ns": {}, "skew_ns": {}, "earliest_ns": {}}
+    report = {"registers": {}, "level_registers": {}, "latency_ns": {}, "skew_ns": {}, "earliest_ns": {},
+              "lockup_setup_ns": {}, "lockup_hold_ns": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -39,6 +40,8 @@ def read_report(path):
                 report[key][words[1]] = (float(words[2]), words[3])
             elif key == "skew_ns":
                 report[key][words[1]] = float(words[2])
+            elif key in ("lockup_setup_ns", "lockup_hold_ns"):
+                report[key][words[1]] = (float(words[2]), words[3], words[4], words[5])
             else:
                 raise ValueError(key)
         except (ValueError, IndexError):
@@ -51,6 +54,9 @@ def read_report(path):
     for clock in report["registers"]:
         if clock not in report["latency_ns"] or clock not in report["skew_ns"]:
             raise ReportError(f"{path} has no latency or skew of {clock}")
+    if report["mode"] == "shift" and (not report["lockup_setup_ns"] or
+                                      set(report["lockup_setup_ns"]) != set(report["lockup_hold_ns"])):
+        raise ReportError(f"{path} has no setup and hold slack for every lockup latch")
     return report
 
 
@@ -70,6 +76,12 @@ def judge(reports):
             skew = report["skew_ns"][clock]
             rows.append((case, f"{clock} latency", latency, f"<= {LATENCY_LIMIT_NS}", latency <= LATENCY_LIMIT_NS))
             rows.append((case, f"{clock} skew", skew, f"<= {SKEW_LIMIT_NS}", skew <= SKEW_LIMIT_NS))
+
+        # the lockup crossing is timed between the two clocks
+        for latch, (slack, start, end, endpoint) in sorted(report["lockup_setup_ns"].items()):
+            rows.append((case, f"{latch} setup", slack, ">= 0", slack >= 0 and start != end))
+        for latch, (slack, start, end, endpoint) in sorted(report["lockup_hold_ns"].items()):
+            rows.append((case, f"{latch} hold", slack, ">= 0", slack >= 0 and start != end))
 
         # every partition copy must have been timed with its registers
         levels = report["level_registers"].get(CLOCK_ACROSS_LEVELS, {})
@@ -105,6 +117,9 @@ def main():
                 print(f"flat timing: {case} {clock}: latest {latency:.3f} ns at {pin}, "
                       f"earliest {report['earliest_ns'][clock][0]:.3f} ns at {report['earliest_ns'][clock][1]}")
             print(f"flat timing: {case}: {report['unannotated_drivers']} drivers without parasitics")
+            for kind in ("setup", "hold"):
+                for latch, (slack, start, end, endpoint) in sorted(report[f"lockup_{kind}_ns"].items()):
+                    print(f"flat timing: {case} {latch} {kind} {slack:.3f} ns, {start} to {end} at {endpoint}")
         rows = judge(reports)
         print(f"{'mode/corner':<12} {'figure':<26} {'value':>10} {'limit':>8}  verdict")
         for case, name, value, limit, passed in rows:

@@ -156,6 +156,32 @@ foreach clock [all_clocks] {
   puts $report "skew_ns $name [format %.4f [expr {[lindex $latest 0] - [lindex $earliest 0]}]]"
 }
 
+# Slack of each lockup latch's crossing in shift mode
+#
+# The latch is open while core_clk is low and hands its chain's data to the
+# reg_clk flops, so both checks run through its output.
+if {$mode eq "shift"} {
+  set outputs [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $outputs] == 0} {
+    fail "no lockup latch in shift mode"
+  }
+  foreach output $outputs {
+    set name [get_full_name [get_cells -of_objects $output]]
+    foreach {kind delay} {setup max hold min} {
+      set path [find_timing_paths -through [get_pins $name/Q] -path_delay $delay]
+      if {[llength $path] == 0} {
+        fail "no $kind path through $name"
+      }
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set from [get_name [get_property $path startpoint_clock]]
+      set to [get_name [get_property $path endpoint_clock]]
+      puts $report "lockup_${kind}_ns $name [format %.4f $slack] $from $to $endpoint"
+      report_checks -through [get_pins $name/Q] -path_delay $delay -format full_clock_expanded
+    }
+  }
+}
+
 close $report
 file rename -force $report_file.partial $report_file
 

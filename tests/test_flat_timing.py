@@ -85,6 +85,52 @@ def test_unread_line_fails(tmp_path):
     assert "unreadable line" in result
 
 
+SHIFT_LINES = """lockup_setup_ns scan_lockup_7 17.1090 core_clk reg_clk u_reg/r1/SCD
+lockup_hold_ns scan_lockup_7 {hold} core_clk reg_clk u_reg/r1/SCD
+"""
+
+
+def write_shift_report(path, corner, hold=19.2):
+    text = SOUND_REPORT.format(corner=corner, latency="3.4000", skew="0.5000").replace("mode func", "mode shift")
+    path.write_text(text + SHIFT_LINES.format(hold=f"{hold:.4f}"))
+    return path
+
+
+def judge_shift(tmp_path, slow):
+    result = tmp_path / "flat.result"
+    completed = subprocess.run([sys.executable, str(JUDGE), "--report", f"shift/slow={slow}", "--result", str(result)],
+                               capture_output=True, text=True)
+    print(completed.stdout)
+    return completed, result.read_text()
+
+
+def test_shift_lockup_crossing_passes(tmp_path):
+    completed, result = judge_shift(tmp_path, write_shift_report(tmp_path / "slow.txt", "slow"))
+    assert completed.returncode == 0
+    assert "scan_lockup_7 hold 19.200 ns, core_clk to reg_clk" in completed.stdout
+
+
+def test_shift_lockup_hold_miss_fails(tmp_path):
+    completed, result = judge_shift(tmp_path, write_shift_report(tmp_path / "slow.txt", "slow", hold=-0.2))
+    assert completed.returncode == 1
+    assert "scan_lockup_7 hold" in completed.stdout and "FAIL" in completed.stdout
+
+
+def test_shift_without_lockup_fails(tmp_path):
+    slow = write_shift_report(tmp_path / "slow.txt", "slow")
+    slow.write_text("".join(line + "\n" for line in slow.read_text().splitlines() if not line.startswith("lockup_hold")))
+    completed, result = judge_shift(tmp_path, slow)
+    assert completed.returncode == 1
+    assert "no setup and hold slack for every lockup latch" in result
+
+
+def test_shift_lockup_within_one_clock_fails(tmp_path):
+    slow = write_shift_report(tmp_path / "slow.txt", "slow")
+    slow.write_text(slow.read_text().replace("core_clk reg_clk u_reg/r1/SCD\nlockup_hold", "reg_clk reg_clk u_reg/r1/SCD\nlockup_hold"))
+    completed, result = judge_shift(tmp_path, slow)
+    assert completed.returncode == 1
+
+
 # A top with one register and two copies of a block, each with one register
 # behind a buffer chain of the given length on its clock.
 BLOCK = """module block (core_clk, d, q);

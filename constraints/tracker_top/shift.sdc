@@ -72,10 +72,11 @@ set_output_delay {*}$reg -max 14.0 [get_ports {cfg_rdata* cfg_ack}]
 set_output_delay {*}$reg -min 0.0 [get_ports {cfg_rdata* cfg_ack}]
 
 # Register clock to core clock
-# The tester runs both clocks at the shift period, but the trees are not balanced against each other, and the functional
-# data pins of the scan flops are still checked. Keep the functional bound of one core_clk period on every crossing and
-# drop hold between the clocks, as in the functional mode.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# The tester drives both clocks from one edge at the shift period, so the two clocks are timed as one synchronous pair. The
+# one scan path between them is chain 7, from the core_clk flops through the lockup latch to the reg_clk flops.
+
+# Held words and request into core_clk
+# With scan_en at 1 every scan flop takes SCD, so the functional D pins of the register block's core_clk flops carry no
+# data while the chains shift. The reg_clk tree arrives earlier than the core_clk tree, so hold is cut on these D pins
+# alone; the lockup crossing ends on SCD pins and keeps both checks.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_register_block.core_write*/D u_register_block.core_addr*/D u_register_block.core_wdata*/D u_register_block.u_request_sync.first_stage*/D}]
