@@ -127,8 +127,15 @@ proc rebuild_trunk_wire {net layers clearance} {
     } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
       set via [dict get $step via]
       set point [dict get $step point]
-      set key "$name $point"
       set lower [[$via getBottomLayer] getName]
+      set key "$name $point $lower"
+
+      # a path that the router starts with a via needs its point first
+      if {[dict get [lindex $steps [expr {$index - 1}]] op] == $odb::dbWireDecoder_PATH ||
+          ([dict get [lindex $steps [expr {$index - 1}]] op] == $odb::dbWireDecoder_RULE &&
+           [dict get [lindex $steps [expr {$index - 2}]] op] == $odb::dbWireDecoder_PATH)} {
+        $encoder addPoint {*}$point
+      }
       if {![regexp {_DC} [$via getName]]} {
         dict set trunk_single $key $via
       }
@@ -142,7 +149,17 @@ proc rebuild_trunk_wire {net layers clearance} {
           set via [dict get $trunk_single $key]
         }
       }
-      $encoder addTechVia $via
+      if {[catch {$encoder addTechVia $via} message]} {
+        set context [lrange $steps [expr {max(0, $index - 4)}] $index]
+        set described [lmap item $context {
+          set text "op [dict get $item op] layer [[dict get $item layer] getName]"
+          if {[dict exists $item point]} {append text " at [dict get $item point]"}
+          if {[dict exists $item via]} {append text " via [[dict get $item via] getName]"}
+          if {[dict exists $item rule]} {append text " rule [[[dict get $item rule] getLayer] getName]"}
+          set text
+        }]
+        error "trunk net $name, via [$via getName] at $point: $message; steps before it: [join $described {; }]"
+      }
     } elseif {$op == $odb::dbWireDecoder_RECT} {
       $encoder addRect {*}[dict get $step rect]
     } elseif {$op == $odb::dbWireDecoder_ITERM} {
@@ -201,7 +218,9 @@ proc read_markers {report} {
 # Double the trunk's vias, stepping each via that a marker touches to its next variant
 #
 # Each round rewrites the nets and asks the router for a check only, so the
-# router's own wiring around the trunk stays as it is. A via that a marker
+# router's own wiring around the trunk stays as it is. Metal of other nets
+# inside the trunk rule's spacing counts as a marker too, since a double cut
+# can reach past the wire that the router spaced. A via that a marker
 # touches takes its next double-cut variant in the next round, and keeps its
 # single cut once all four have failed. A marker that no via change clears
 # goes back to the router, which may reroute trunk wires with single cuts
@@ -231,8 +250,10 @@ proc double_trunk_vias {trunk_nets layers clearance rounds folder} {
           lappend markers $marker
         }
       }
+      set spacing_markers [rule_spacing_markers $trunk_nets]
+      lappend markers {*}$spacing_markers
       puts "route: trunk cycle $cycle round $round, $doubled vias doubled, $widened paths widened,\
-        [llength $markers] markers"
+        [llength $markers] markers, [llength $spacing_markers] inside the rule's spacing"
       if {[llength $markers] == 0} {
         return 0
       }
@@ -282,8 +303,180 @@ proc double_trunk_vias {trunk_nets layers clearance rounds folder} {
     }
 
     # let the router clear what no via change clears
+    #
+    # The router's own check counts metal inside a rule's spacing but leaves
+    # it, so the other net of each such place is taken up and routed again,
+    # or the trunk net itself where the other is a supply or a pin.
+    set rerouted 0
+    foreach marker $spacing_markers {
+      lassign [lindex $marker 0] trunk other
+      set net [[ord::get_db_block] findNet $other]
+      if {$other in $names || $net eq "NULL" || [$net isSpecial]} {
+        set net [[ord::get_db_block] findNet $trunk]
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    puts "route: trunk cycle $cycle, $rerouted nets inside the rule's spacing routed again"
     detailed_route -output_drc $folder/reports/route.drc.rpt -verbose 0
   }
   puts "route: trunk markers left to the router after 3 cycles"
   return 1
+}
+
+# Rectangles of a net's wire by layer, vias expanded into their layer boxes
+proc wire_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $rects
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $rects
+}
+
+# Metal of other nets inside the spacing of each net's non-default rule
+#
+# The router's check counts these places but does not place them, and the
+# via rewrite above can widen a trunk past what the router left free. Each
+# place comes back as a marker: the two nets and the box between the shapes,
+# in microns. Special wires and block pins count as metal of their nets. A
+# block's obstructions are left out: the abstract bloats them up to the sides
+# of every pin, and the metal inside is checked at the block's own level.
+proc rule_spacing_markers {rule_nets} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set cell [expr {10 * $micron}]
+
+  # bucket the rule nets' shapes on the layers where their rule widens the spacing
+  set buckets {}
+  set spacing {}
+  foreach net $rule_nets {
+    set name [$net getName]
+    foreach layer_rule [[$net getNonDefaultRule] getLayerRules] {
+      if {[$layer_rule getSpacing] > 0} {
+        dict set spacing $name,[[$layer_rule getLayer] getName] [$layer_rule getSpacing]
+      }
+    }
+    foreach rect [wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      if {![dict exists $spacing $name,$layer]} {
+        continue
+      }
+      for {set i [expr {$x0 / $cell}]} {$i <= $x1 / $cell} {incr i} {
+        for {set j [expr {$y0 / $cell}]} {$j <= $y1 / $cell} {incr j} {
+          dict lappend buckets $layer,$i,$j [list $name $x0 $y0 $x1 $y1 [dict get $spacing $name,$layer]]
+        }
+      }
+    }
+  }
+  set reach [expr {[tcl::mathfunc::max 0 {*}[dict values $spacing]] + 1}]
+
+  # gather every other shape near them
+  set others {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    foreach rect [wire_rects $net] {
+      lappend others [list $name {*}$rect]
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          lappend others [list $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend others [list $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    set master [$inst getMaster]
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      set owner [$inst getITerm $mterm]
+      set owner [expr {[$owner getNet] eq "NULL" ? "[$inst getName]/[$mterm getName]" : [[$owner getNet] getName]}]
+      foreach pin [$mterm getMPins] {
+        foreach box [$pin getGeometry] {
+          lappend shapes [list $owner $box]
+        }
+      }
+    }
+    foreach item $shapes {
+      lassign $item owner box
+      if {[$box getTechLayer] eq "NULL"} {
+        continue
+      }
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend others [list $owner [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+
+  # measure each pair
+  set markers {}
+  set seen {}
+  foreach other $others {
+    lassign $other owner layer x0 y0 x1 y1
+    set candidates {}
+    for {set i [expr {($x0 - $reach) / $cell}]} {$i <= ($x1 + $reach) / $cell} {incr i} {
+      for {set j [expr {($y0 - $reach) / $cell}]} {$j <= ($y1 + $reach) / $cell} {incr j} {
+        if {[dict exists $buckets $layer,$i,$j]} {
+          lappend candidates {*}[dict get $buckets $layer,$i,$j]
+        }
+      }
+    }
+    foreach candidate $candidates {
+      lassign $candidate name a0 b0 a1 b1 limit
+      if {$name eq $owner} {
+        continue
+      }
+      set dx [expr {max(0, max($x0 - $a1, $a0 - $x1))}]
+      set dy [expr {max(0, max($y0 - $b1, $b0 - $y1))}]
+      if {$dx == 0 && $dy == 0} {
+        continue
+      }
+      if {$dx * $dx + $dy * $dy >= $limit * $limit} {
+        continue
+      }
+      set left [expr {min(max($x0, $a0), min($x1, $a1)) / double($micron)}]
+      set right [expr {max(max($x0, $a0), min($x1, $a1)) / double($micron)}]
+      set bottom [expr {min(max($y0, $b0), min($y1, $b1)) / double($micron)}]
+      set top [expr {max(max($y0, $b0), min($y1, $b1)) / double($micron)}]
+      set marker [list [list $name $owner] $left $bottom $right $top]
+      if {![dict exists $seen $marker]} {
+        dict set seen $marker 1
+        lappend markers $marker
+      }
+    }
+  }
+  return $markers
 }
