@@ -32,42 +32,25 @@
     "sync": false
   },
   "bench": {
-    "top": "tracker_tb",
+    "top": "pair_tb",
     "files": [
-      "rtl/top/arm_delay.sv",
-      "rtl/top/arm_pipeline.sv",
-      "rtl/top/decision_port.sv",
-      "rtl/top/decision_spreader.sv",
-      "rtl/top/midamble_source.sv",
-      "rtl/top/register_block.sv",
-      "rtl/top/sample_router.sv",
-      "rtl/top/seed_router.sv",
-      "rtl/top/step_control.sv",
-      "rtl/top/symbol_sequencer.sv",
-      "rtl/top/tap_collector.sv",
-      "rtl/top/tracker_top.sv",
-      "tb/register_port_checker.sv",
-      "tb/stream_checker.sv",
-      "tb/tracker_tb.sv"
+      "tb/pair_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_pair0",
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=qpsk8",
-      "+test=mixed",
+      "+test=reset",
+      "+test=stream",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=users8",
       "+test=saturate",
-      "+test=backpressure",
-      "+test=seeds",
-      "+test=two_slots",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=registers",
-      "+test=restart"
+      "+test=restart",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,13 +66,15 @@ restart) keeps the live taps. The testbench and the independent formulation in
 ``model/test_model.py`` both number the symbols this way.
 
 The partition testbench has cases of its own, in ``tests/cases/pair_NAME/``,
-written by ``model/make_pair_cases.py``. The generator runs the model on part
-of a slot and keeps what one partition sees: the samples and seeds of its two
-antennas, the steps, midamble tail and spread chips that the top broadcasts,
-and the partition's 256 taps after each symbol. Chips are spread as the top
-spreads them, with the magnitude bits of QPSK users cleared. Each file begins
-with a comment line that marks it as generated, and ``make model-test`` fails
-when a file differs from what the generator writes.
+written by ``model/make_pair_cases.py`` (``make pair-cases`` writes only
+these). The generator feeds the model as the top does and keeps what one
+partition sees: the samples and seeds of its two antennas, the steps, midamble
+tail and spread chips that the top broadcasts, and the partition's 256 taps
+after each symbol. Chips are spread as the top spreads them, with the
+magnitude bits of QPSK users cleared. The midamble tail is sent whenever the
+slot stands before symbol 22, also ahead of a restart that takes that place.
+Each file begins with a comment line that marks it as generated, and ``make
+model-test`` fails when a file differs from what the generator writes.
 
 =====================  ===================================================
 File                   Line
@@ -86,16 +88,49 @@ File                   Line
 ``broadcast.hex``      ``{kind[1:0], data[63:0]}``, 17 digits. Each symbol
                        has 4 step beats, the 16 midamble beats before
                        symbol 22, then 16 chip beats.
+``symbols.hex``        ``{number[7:0], need[15:0], hold[15:0]}``, 10
+                       digits, one line a symbol: its ``command_symbol``,
+                       the sample beats that must be sent before its
+                       chips, and the sample beats that may be sent before
+                       it is done
 ``taps_p8.hex``        expected ``{last, data[31:0]}`` at
                        ``CHIPS_PER_PASS`` = 8, 9 digits
 ``taps_p16.hex``       the same at ``CHIPS_PER_PASS`` = 16
 =====================  ===================================================
 
-The one partition case, ``pair_mixed``, holds partition 1 (antennas 2 and 3)
-for symbols 0 to 23 of a slot with 16 users of 8 taps, mixed QPSK and 16QAM,
-random QPSK magnitude bits and two users on inner 16QAM points. Symbols 22 and
-23 take the midamble tail into their history and read field 2. The samples end
-at chip 527, the last chip that symbol 23 reads.
+==================  =========  ==============================================
+Case                Partition  What it holds
+==================  =========  ==============================================
+``pair_mixed``      1          symbols 0 to 23 of a slot, 16 users with 8
+                               taps, mixed QPSK and 16QAM, random QPSK
+                               magnitude bits, two users on inner 16QAM
+                               points
+``pair_workload``   0          the top's ``workload`` case: one full slot of
+                               44 symbols, 16 users with 8 taps, all 16QAM,
+                               all 864 chips
+``pair_users8``     2          symbols 0 to 23 of a slot, 8 users with 16
+                               taps, ``cfg_modulation`` 0x5AA5, random
+                               magnitude bits and random nibbles for users 8
+                               to 15, one user on inner 16QAM points
+``pair_saturate``   3          the top's ``saturate`` case, 20 symbols
+``pair_restart``    2          the top's ``restart`` case: 56 symbols in three
+                               slots, with 200 chips without the first flag
+                               after chip 863 of slot 0
+==================  =========  ==============================================
+
+Symbols 22 and 23 of a slot take the midamble tail into their history and
+read field 2. The samples of the last slot of a case end at the last chip
+that its last symbol reads (chip 527 after symbol 23), except in
+``pair_workload``.
+
+A case taken from a top-level case runs the model on the same stimulus, and
+the generator stops with an error unless the partition's taps are exactly its
+share of that case's tap words. It also stops when the errors and taps of the
+two antennas of ``pair_saturate`` do not saturate on both rails, at both
+limits and at both values of ``CHIPS_PER_PASS``. The symbols of slot 0 of
+``pair_restart`` wait for its 200 extra chips, which must be discarded: a chip
+count that ran on past chip 863 would wrap at 1024 and overwrite chips 0 to
+39.
 
 Cases
 -----
@@ -222,9 +257,11 @@ hold check, so the testbench checks the hold of chip 0 only outside a slot.
 
 The partition testbench ``tb/pair_tb.sv`` drives one ``antenna_pair`` at its
 own ports, as the top would, and compares its tap stream with a partition case
-word by word. You run it with ``make sim-pair``. Its four sign-off runs take
-well under a second together. From the third edge after reset on, every cycle
-is checked as follows:
+word by word. It is the partition's primary testbench: the partition's
+sign-off takes its runs alone for the bench, coverage and mutant checks, and
+the run named ``workload`` for the partition's power. You run it with ``make
+sim-pair``. Its nine sign-off runs take about a second together. From the
+third edge after reset on, every cycle is checked as follows:
 
 - ``status_alive`` is high.
 - ``tap_valid`` is high only while a started set still has words to send, and
@@ -236,44 +273,83 @@ is checked as follows:
   the symbol's pass cycles (1,024 at 8 chips a pass) and no later than 1,440
   cycles after the start.
 - ``status_seeds_complete`` is low until tap 255 of a set has been sent, and
-  high from 8 cycles after it.
+  high from 8 cycles after it. A seed beat without the first flag counts only
+  within a set.
 - ``status_set_free`` is high while fewer than four sets hold unread taps,
   once that count has been steady for 8 cycles. It is low once the partition
   is idle with four such sets, unless the oldest set is within 12 taps of its
   end.
 
-``tap_data`` and ``tap_last`` are not checked while ``tap_valid`` is low. The
-testbench sends a symbol's chips only after the samples that it reads and
-while ``status_set_free`` is high. A run fails after 4,000 cycles without a tap
-word or done pulse, and after 150,000 cycles in all.
+``tap_data`` and ``tap_last`` are not checked while ``tap_valid`` is low. A
+core reset in a run clears ``status_alive``, ``tap_valid``, ``status_done`` and
+``status_seeds_complete`` at once, and they must stay low on every edge while
+it lasts. The checks then start again from an empty ring and no seed set, as
+the specification's section "Resets" gives.
 
-=======================  ============  ========================================
-Partition run            Case          Checks
-=======================  ============  ========================================
-``+test=reset``          none          ``status_alive`` low in reset and high
-                                       from the third edge after release,
-                                       after power-on, an asynchronous
-                                       reassertion and a pulse shorter than a
-                                       cycle
-``+test=stream``         pair_mixed    every word, with the beats back to back
-                                       as the top sends them: 256 seed beats
-                                       in a row, two sample beats every 4
-                                       cycles, the step beats from the second
-                                       cycle after done and the start in the
-                                       cycle after the last chip beat;
-                                       ``tap_stop`` low
-``+test=gaps +seed=N``   pair_mixed    every word, with random idle cycles
-                                       between seed, sample, step, midamble
-                                       and chip beats and before the start,
-                                       and random data, kinds and first flags
-                                       on idle cycles; 40 random seed taps
-                                       first, restarted by the real set;
-                                       ``tap_stop`` high for 1 to 8 cycles at
-                                       random, and held from word 64 of
-                                       symbol 2 until the ring has been full
-                                       for 300 cycles. Sign-off runs seeds 1
-                                       and 2.
-=======================  ============  ========================================
+The testbench sends a symbol's chips only after the sample beats that
+``symbols.hex`` gives for it and while ``status_set_free`` is high. A sample
+beat at or past a symbol's hold count waits until that symbol is done, so the
+next slot's samples never overwrite chips that the previous slot still reads.
+A run fails after 4,000 cycles without a sample beat, tap word or done pulse,
+and after 150,000 cycles in all.
+
+=======================  ==============  ======================================
+Partition run            Case            Checks
+=======================  ==============  ======================================
+``+test=workload``       pair_workload   every word of a full slot, with the
+                                         timing of ``+test=stream``; the
+                                         partition's share of the peak
+                                         workload for the power check. Prints
+                                         ``FIGURE latency_cycles`` (start to
+                                         the last tap word) and ``FIGURE
+                                         symbol_cycles`` (start to done).
+``+test=reset``          none            ``status_alive`` low in reset and
+                                         high from the third edge after
+                                         release, after power-on, an
+                                         asynchronous reassertion and a pulse
+                                         shorter than a cycle; with
+                                         ``scan_mode`` high the raw reset
+                                         passes the synchronizer and
+                                         ``status_alive`` rises on the first
+                                         edge
+``+test=stream``         pair_mixed      every word, with the beats back to
+                                         back as the top sends them: 256 seed
+                                         beats in a row, two sample beats
+                                         every 4 cycles, the step beats from
+                                         the second cycle after done and the
+                                         start in the cycle after the last
+                                         chip beat; ``tap_stop`` low
+``+test=gaps +seed=N``   pair_mixed      every word, with random idle cycles
+                                         between seed, sample, step, midamble
+                                         and chip beats and before the start,
+                                         and random data, kinds and first
+                                         flags on idle cycles; 40 random seed
+                                         taps first, restarted by the real
+                                         set; ``tap_stop`` high for 1 to 8
+                                         cycles at random, and held from word
+                                         64 of symbol 2 until the ring has
+                                         been full for 300 cycles. Sign-off
+                                         runs seeds 1 and 2.
+``+test=users8``         pair_users8     every word with ``cfg_users16`` 0,
+                                         with the timing of ``+test=gaps``
+``+test=saturate``       pair_saturate   every word, with the timing of
+                                         ``+test=stream``
+``+test=restart``        pair_restart    every word, with the timing of
+                                         ``+test=gaps``. Slots 1 and 2 start
+                                         with chips of kind 1 in place of
+                                         symbols 22 (after its midamble tail)
+                                         and 10, which must clear the
+                                         history; slot 2's first sample beat
+                                         comes in mid-slot.
+``+test=resets``         pair_mixed      core resets after seed tap 99, in the
+                                         pass of symbol 3 while the stream
+                                         sends (``tap_stop`` held until three
+                                         sets wait) and between the step beats
+                                         of symbol 0; after the first, 300
+                                         seed beats without the first flag
+                                         must leave the set incomplete; then
+                                         every word of the case from the start
+=======================  ==============  ======================================
 
 Gaps between step beats must leave the step-beat count alone. The top never
 sends them, so only ``+test=gaps`` shows a count that moves on idle cycles.
@@ -305,6 +381,11 @@ bypass                         scan shift simulation of the netlists checks
                                pass cycles after the decision, or 1,020 cycles
                                after word 0.
 =============================  ===============================================
+
+The partition's own sign-off runs only the partition testbench, on the
+partition's RTL. Its runs reach every line and every branch there, the
+``scan_mode`` bypass included, because ``+test=reset`` drives ``scan_mode``
+at the partition's port. Its configuration therefore excludes nothing.
 
 Mutants
 -------
@@ -351,3 +432,23 @@ when it leaves                       step, midamble or chip beats ends with
 
 A mutant that the proof settles is replaced by another, so a run may list
 only some of these.
+
+The partition's sign-off draws its mutants from the partition's RTL and
+judges them with the partition testbench alone. The ``tap_store`` mutant
+above fails ``+test=resets`` there, which sends seed beats without the first
+flag after a reset. The partition's draw also holds these two, which change
+no output:
+
+===================================  =========================================
+Mutant                               Why no output changes
+===================================  =========================================
+``snapshot_buffer``: ``emit_low_q``  The register loads ``read_returning_q``,
+without reset                        which the reset clears, on every edge,
+                                     so the first edge in reset clears it
+                                     too. The synchronized reset lasts at
+                                     least two edges, and ``tap_valid`` is
+                                     held low until it ends.
+``error_unit``: ``error_write_q``    The same holds with ``read_valid_q``.
+without reset                        The error-store entries that it
+                                     enables are held in reset meanwhile.
+===================================  =========================================

@@ -18,26 +18,83 @@ KIND_CHIPS = 0
 KIND_CHIPS_CLEAR = 1
 KIND_MIDAMBLE = 2
 KIND_STEPS = 3
+FIELD2_FIRST_CHIP = model.FIELD_CHIPS + model.MIDAMBLE_CHIPS
+SATURATIONS = {(kind, rail, high) for kind in ("error", "tap") for rail in (0, 1) for high in (False, True)}
 
 
 @dataclass
 class PairCasePlan:
     name: str
-    seed: int
     pair: int
-    users16: bool
-    modulation: int
-    mu: int
-    symbols: int
-    inner_users: int = 0
-    random_magnitude: bool = False
+    source: str = ""
+    seed: int = 0
+    segment: make_cases.SegmentPlan = None
+    trim_samples: bool = True
+    discarded_chips: int = 0
+    saturate: bool = False
 
 
-# Symbols 22 and 23 take the midamble tail into the history and read field 2.
+# A case with a source takes the stimulus of that top-level case, so that both
+# testbenches see the same model run. Unless told otherwise the samples of the
+# last slot end at the last chip that its last symbol reads.
+#
+# In pair_restart, 200 random chips without the first flag, drawn with the
+# plan's seed, follow chip 863 of slot 0, and the symbols of slot 0 wait for
+# them. They must be discarded. A chip count that ran on past the slot would
+# wrap at 1024 and overwrite chips 0 to 39.
 CASES = [
-    PairCasePlan("pair_mixed", 2101, pair=1, users16=True, modulation=0x3C5A, mu=0x0C00, symbols=24,
-                 inner_users=4, random_magnitude=True),
+    PairCasePlan("pair_mixed", 1, seed=2101, segment=make_cases.SegmentPlan(
+        True, 0x3C5A, 0x0C00, [make_cases.SlotPlan(symbols=24, inner_users=4)], random_magnitude=True)),
+    PairCasePlan("pair_workload", 0, source="workload", trim_samples=False),
+    PairCasePlan("pair_users8", 2, seed=2102, segment=make_cases.SegmentPlan(
+        False, 0x5AA5, 0x1000, [make_cases.SlotPlan(symbols=24, inner_users=1)], random_magnitude=True)),
+    PairCasePlan("pair_saturate", 3, source="saturate", saturate=True),
+    PairCasePlan("pair_restart", 2, source="restart", seed=2105, discarded_chips=200),
 ]
+
+
+class PairTracker(model.Tracker):
+    """The model, noting which saturations the partition's own antennas meet."""
+
+    def __init__(self, chips_per_pass, antennas):
+        self.antennas = antennas
+        self.antenna = None
+        self.rail = 0
+        self.clipped = set()
+        super().__init__(chips_per_pass)
+
+    def reconstruct(self, antenna, selection, samples):
+        self.antenna = antenna
+        return super().reconstruct(antenna, selection, samples)
+
+    def update(self, antenna, selection, errors, steps):
+        self.antenna = antenna
+        return super().update(antenna, selection, errors, steps)
+
+    # The model saturates the real rail, then the imaginary one, of every value.
+    def saturate(self, kind, value):
+        result = super().saturate(kind, value)
+        if result != value and self.antenna in self.antennas:
+            self.clipped.add((kind, self.rail, value > 0))
+        self.rail ^= 1
+        return result
+
+
+def draw_segment(plan):
+    # the same draws, in the same order, as the top-level generator
+    if plan.source:
+        source = next(case for case in make_cases.CASES if case.name == plan.source)
+        seed, segment = source.seed, source.segments[0]
+    else:
+        seed, segment = plan.seed, plan.segment
+    rng = np.random.default_rng(seed)
+    config = make_cases.draw_configuration(rng, segment.users16, segment.modulation, segment.mu)
+    writes = config.register_writes() + list(segment.extra_writes)
+    slots = []
+    for slot_plan in segment.slots:
+        previous = slots[-1] if slots else None
+        slots.append(make_cases.make_slot(rng, config, slot_plan, segment.random_magnitude, previous))
+    return config, writes, [slot.stimulus for slot in slots]
 
 
 def chip_nibbles(config, word, chip):
@@ -86,70 +143,130 @@ def pair_taps(tracker, pair):
     return words
 
 
+def last_chip_read(symbol):
+    memory, address = model.symbol_location(symbol, model.SPREADING_FACTOR - 1)
+    return address + FIELD2_FIRST_CHIP if memory else address
+
+
+def slot_samples(plan, stimuli, rng):
+    # each slot's sample words, cut after the last chip read where asked, then the discarded ones
+    slots = []
+    for number, stimulus in enumerate(stimuli):
+        samples = list(stimulus.samples)
+        if plan.trim_samples and number == len(stimuli) - 1:
+            symbols = len(stimulus.decisions)
+            samples = samples[:last_chip_read(symbols - 1) + 1]
+        if number == 0 and plan.discarded_chips:
+            if len(samples) != model.SLOT_CHIPS:
+                raise RuntimeError(f"{plan.name}: discarded chips need a whole slot before them")
+            samples += [(False, int.from_bytes(rng.bytes(32), "little")) for _ in range(plan.discarded_chips)]
+        slots.append(samples)
+    return slots
+
+
 def build_pair_case(plan):
-    rng = np.random.default_rng(plan.seed)
-    config = make_cases.draw_configuration(rng, plan.users16, plan.modulation, plan.mu)
-    slot_plan = make_cases.SlotPlan(symbols=plan.symbols, inner_users=plan.inner_users)
-    slot = make_cases.make_slot(rng, config, slot_plan, plan.random_magnitude)
-    stimulus = slot.stimulus
-    last_symbol = plan.symbols - 1
-    chips_needed = model.SPREADING_FACTOR * (last_symbol % model.FIELD_SYMBOLS + 1)
-    if last_symbol >= model.FIELD_SYMBOLS:
-        chips_needed += model.FIELD_CHIPS + model.MIDAMBLE_CHIPS
+    config, writes, stimuli = draw_segment(plan)
+    antennas = (2 * plan.pair, 2 * plan.pair + 1)
+    slots = slot_samples(plan, stimuli, np.random.default_rng(plan.seed))
+    seeds = [word for stimulus in stimuli for word in stimulus.seeds]
+    if len(seeds) != model.SEED_WORDS or stimuli[0].seeds != seeds:
+        raise RuntimeError(f"{plan.name}: the partition testbench takes one seed set, before slot 0")
 
     # split the top's words into this partition's beats
-    antennas = (2 * plan.pair, 2 * plan.pair + 1)
     sample_beats = []
-    for first, word in stimulus.samples[:chips_needed]:
-        for number, antenna in enumerate(antennas):
-            sample_beats.append(int(first and number == 0) << 32 | word >> 32 * antenna & 0xFFFFFFFF)
+    slot_start = []
+    for samples in slots:
+        slot_start.append(len(sample_beats))
+        for first, word in samples:
+            for number, antenna in enumerate(antennas):
+                sample_beats.append(int(first and number == 0) << 32 | word >> 32 * antenna & 0xFFFFFFFF)
+    slot_start.append(len(sample_beats))
     seed_beats = []
-    for _, word in stimulus.seeds[32 * antennas[0]:32 * antennas[1] + 32]:
+    for _, word in seeds[32 * antennas[0]:32 * antennas[1] + 32]:
         for k in range(4):
             seed_beats.append(int(not seed_beats) << 32 | word >> 32 * k & 0xFFFFFFFF)
 
-    # run the model symbol by symbol at both pass widths
-    broadcast = []
-    taps = {8: [], 16: []}
-    for chips_per_pass in taps:
-        tracker = model.Tracker(chips_per_pass)
-        for address, data in config.register_writes():
+    # run the model as the top feeds it, at both pass widths
+    broadcasts = {}
+    symbols = {}
+    taps = {}
+    for chips_per_pass in (8, 16):
+        tracker = PairTracker(chips_per_pass, antennas)
+        broadcast = broadcasts[chips_per_pass] = []
+        symbol_lines = symbols[chips_per_pass] = []
+        taps[chips_per_pass] = []
+        for address, data in writes:
             tracker.write_register(address, data)
-        for first, word in stimulus.seeds:
-            tracker.write_seed(first, word)
-        for first, word in stimulus.samples[:chips_needed]:
-            tracker.write_sample(first, word)
-        for symbol, (first, word) in enumerate(stimulus.decisions):
-            tracker.decide(first, word)
-            taps[chips_per_pass].extend(pair_taps(tracker, plan.pair))
-            if chips_per_pass != 8:
-                continue
+        for slot, (stimulus, samples) in enumerate(zip(stimuli, slots)):
+            for first, word in stimulus.seeds:
+                tracker.write_seed(first, word)
+            discarded = tracker.sync_errors["sample"]
+            for first, word in samples:
+                tracker.write_sample(first, word)
+            if tracker.sync_errors["sample"] - discarded != (plan.discarded_chips if slot == 0 else 0):
+                raise RuntimeError(f"{plan.name}: the model kept a word that should be discarded")
+            for first, word in stimulus.decisions:
+                position = tracker.symbol
+                if tracker.decide(first, word) is None:
+                    raise RuntimeError(f"{plan.name}: the top would discard decision {first:d} {word:016x}")
+                symbol = tracker.symbol - 1 if tracker.symbol else model.SLOT_SYMBOLS - 1
+                taps[chips_per_pass].extend(pair_taps(tracker, plan.pair))
 
-            # the symbol's beats: steps, tail before field 2, chips
-            steps = tracker.last_steps
-            for beat in range(STEP_BEATS):
-                data = sum(steps[4 * beat + i] << 16 * i for i in range(4))
-                broadcast.append(KIND_STEPS << 64 | data)
-            tail = []
-            if symbol == model.FIELD_SYMBOLS:
-                tail = [midamble_nibbles(config, chip) for chip in range(model.SPREADING_FACTOR)]
-                broadcast.extend(KIND_MIDAMBLE << 64 | beat for beat in tail)
-            chips = [chip_nibbles(config, word, chip) for chip in range(model.SPREADING_FACTOR)]
-            check_beats(config, word, chips, tail)
-            kind = KIND_CHIPS_CLEAR if symbol == 0 else KIND_CHIPS
-            broadcast.extend(kind << 64 | beat for beat in chips)
+                # steps, the tail when the slot stands before symbol 22, then the chips
+                steps = tracker.last_steps
+                for beat in range(STEP_BEATS):
+                    data = sum(steps[4 * beat + i] << 16 * i for i in range(4))
+                    broadcast.append(KIND_STEPS << 64 | data)
+                tail = []
+                if position == model.FIELD_SYMBOLS:
+                    tail = [midamble_nibbles(config, chip) for chip in range(model.SPREADING_FACTOR)]
+                    broadcast.extend(KIND_MIDAMBLE << 64 | beat for beat in tail)
+                chips = [chip_nibbles(config, word, chip) for chip in range(model.SPREADING_FACTOR)]
+                check_beats(config, word, chips, tail)
+                kind = KIND_CHIPS_CLEAR if symbol == 0 else KIND_CHIPS
+                broadcast.extend(kind << 64 | beat for beat in chips)
+
+                # the beats its chips need, and those that may go before it is done
+                need = slot_start[slot] + 2 * (last_chip_read(symbol) + 1)
+                if slot == 0 and plan.discarded_chips:
+                    need = slot_start[1]
+                if need > slot_start[slot + 1]:
+                    raise RuntimeError(f"{plan.name}: symbol {symbol} of slot {slot} reads chips never sent")
+                symbol_lines.append(symbol << 32 | need << 16 | slot_start[slot + 1])
+
+        if plan.saturate and tracker.clipped != SATURATIONS:
+            missing = ", ".join(f"{kind} rail {rail} {'high' if high else 'low'}"
+                                for kind, rail, high in sorted(SATURATIONS - tracker.clipped))
+            raise RuntimeError(f"{plan.name}: no saturation of {missing} at P={chips_per_pass}")
+    if broadcasts[8] != broadcasts[16] or symbols[8] != symbols[16]:
+        raise RuntimeError(f"{plan.name}: the broadcast depends on the pass width")
+    if plan.source:
+        check_top_case(plan, taps)
 
     settings = int(config.users16) << 16 | config.modulation
-    counts = [len(sample_beats), len(seed_beats), len(broadcast), plan.symbols, len(taps[8])]
+    counts = [len(sample_beats), len(seed_beats), len(broadcasts[8]), len(symbols[8]), len(taps[8])]
     return {
         "counts.hex": hex_lines(counts, 8),
         "config.hex": hex_lines([settings], 5),
         "samples.hex": hex_lines(sample_beats, 9),
         "seeds.hex": hex_lines(seed_beats, 9),
-        "broadcast.hex": hex_lines(broadcast, 17),
+        "broadcast.hex": hex_lines(broadcasts[8], 17),
+        "symbols.hex": hex_lines(symbols[8], 10),
         "taps_p8.hex": hex_lines(taps[8], 9),
         "taps_p16.hex": hex_lines(taps[16], 9),
     }
+
+
+def check_top_case(plan, taps):
+    # the partition's taps must be its share of the top-level case's tap words
+    for chips_per_pass, words in taps.items():
+        path = make_cases.CASES_DIRECTORY / plan.source / f"seg0_taps_p{chips_per_pass}.hex"
+        if not path.exists():
+            raise RuntimeError(f"{plan.name}: {path} is missing, run model/make_cases.py first")
+        top_words = [int(line, 16) for line in path.read_text().split()]
+        share = [(word >> 128) << 32 | word >> 32 * plan.pair & 0xFFFFFFFF for word in top_words]
+        if share != words:
+            raise RuntimeError(f"{plan.name}: taps differ from partition {plan.pair} of {path}")
 
 
 def hex_lines(values, digits):
@@ -160,11 +277,17 @@ def main():
     parser = argparse.ArgumentParser(description="Write the partition test cases.")
     parser.add_argument("--output", type=Path, default=make_cases.CASES_DIRECTORY)
     parser.add_argument("--check", action="store_true", help="compare with the files in place, write nothing")
+    parser.add_argument("cases", nargs="*", help="case names (all when omitted)")
     arguments = parser.parse_args()
 
+    selected = [plan for plan in CASES if not arguments.cases or plan.name in arguments.cases]
+    unknown = set(arguments.cases) - {plan.name for plan in CASES}
+    if unknown:
+        parser.error(f"unknown case {', '.join(sorted(unknown))}")
+
     differences = 0
-    for plan in CASES:
-        print(f"case {plan.name}: partition {plan.pair}, {plan.symbols} symbols", flush=True)
+    for plan in selected:
+        print(f"case {plan.name}: partition {plan.pair}", flush=True)
         files = build_pair_case(plan)
         folder = arguments.output / plan.name
 
@@ -179,10 +302,12 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         for name, text in files.items():
             (folder / name).write_text(text)
-        print(f"  wrote {len(files)} files, {sum(map(len, files.values())) / 1e3:.0f} kB", flush=True)
+        symbols = len(files["symbols.hex"].splitlines()) - 1
+        print(f"  wrote {len(files)} files for {symbols} symbols, {sum(map(len, files.values())) / 1e3:.0f} kB",
+              flush=True)
 
     if arguments.check:
-        print(f"checked {len(CASES)} partition cases, {differences} files differ")
+        print(f"checked {len(selected)} partition cases, {differences} files differ")
         sys.exit(1 if differences else 0)
 
 

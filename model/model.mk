@@ -1,10 +1,14 @@
 # Reference model and test cases
 
-.PHONY: cases model-test
+.PHONY: cases pair-cases model-test
 
 # regenerate every case folder
 cases:
 	python3 -B model/make_cases.py
+	python3 -B model/make_pair_cases.py
+
+# regenerate the partition cases, which read the top-level cases they share
+pair-cases:
 	python3 -B model/make_pair_cases.py
 
 # check the model and the case files

@@ -117,8 +117,3 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[extra_bench]]
-top = "pair_tb"
-files = ["tb/pair_tb.sv"]
-plusargs = ["+test=reset", "+test=stream", "+test=gaps +seed=1", "+test=gaps +seed=2"]
