@@ -79,7 +79,7 @@ sim-clean:
 
 # Partition testbench
 
-PAIR_BENCH_TESTS := reset stream gaps
+PAIR_BENCH_TESTS := reset stream gaps workload users8 saturate restart resets
 PAIR_BENCH_SOURCES := $(filter-out $(sort $(wildcard rtl/top/*.sv)),$(SIM_RTL)) $(SIM_MODELS) tb/pair_tb.sv
 
 $(SIM)/verilator/pair_tb: $(PAIR_BENCH_SOURCES)
