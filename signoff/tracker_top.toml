@@ -65,8 +65,8 @@ reason = "asserted asynchronously and released through the reset synchroniser of
 # apart across its pin (20 um north, 28 um south), 2 um inside the die edge, as
 # a pad's contact would spread it.
 [power]
-# each partition draws what its own run measured on its workload
-macro_mw.antenna_pair = 28.86
+# each partition draws what its own run measured on the partition bench's workload run
+macro_mw.antenna_pair = 29.96
 sources.VDD = [
   ["TopMetal2", 611.5, 2379.4], ["TopMetal2", 616.5, 2379.4], ["TopMetal2", 621.5, 2379.4], ["TopMetal2", 626.5, 2379.4],
   ["TopMetal2", 1871.5, 2379.4], ["TopMetal2", 1876.5, 2379.4], ["TopMetal2", 1881.5, 2379.4], ["TopMetal2", 1886.5, 2379.4],
