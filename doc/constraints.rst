@@ -48,9 +48,9 @@ seeds              ``seed_*``           ``core_clk``  4.4 ns  4.03 ns
 decisions          ``decision_*``       ``core_clk``  3.1 ns  5.33 ns
 tap output         ``tap_*``            ``core_clk``  3.1 ns  5.33 ns
 register port      ``cfg_*``            ``reg_clk``   14 ns   18.3 ns
-scan               ``scan_in[6:0]``,    ``core_clk``  2.5 ns  5.93 ns
-                   ``scan_out``
-scan, chain 7      ``scan_in[7]``       ``reg_clk``   2.5 ns  29.8 ns
+scan               ``scan_in``,         ``core_clk``  2.5 ns  5.93 ns
+                   ``scan_out[6:0]``
+scan, chain 7      ``scan_out[7]``      ``reg_clk``   2.5 ns  29.8 ns
 =================  ===================  ============  ======  ===========
 
 The first five budgets are the specification's. The sample and seed ports
@@ -59,12 +59,12 @@ the west arm next to the west edge. The decision and tap ports leave 5.33 ns
 for the east arm.
 
 The scan budgets follow from the partition boundary below. A chain enters at
-the south edge, passes the top's own flops and then the four partitions, and
-leaves from ``u_pair3`` back to the south edge. The partition gives the top
+the south edge, passes the four partitions and then the top's own flops, and
+leaves back at the south edge. The partition gives the top
 4.3 ns for its side of each boundary, and the wire from the south edge to the
 nearest port slot takes up to 1.8 ns of that, which leaves the tester 2.5 ns
-each way. The top's ``reg_clk`` flops lead chain 7 behind a lockup latch, so
-``scan_in[7]`` is timed on ``reg_clk``. In shift mode the same argument with
+each way. Chain 7 ends with the top's ``reg_clk`` flops behind a lockup latch, so
+``scan_out[7]`` is timed on ``reg_clk``. In shift mode the same argument with
 half of the 40 ns period gives 18 ns each way, and the data and register ports
 keep their functional budgets.
 

@@ -415,9 +415,10 @@ Test
 
 Every flop is swapped for a scan flop after the floorplan and stitched by
 location after the first global placement, in 8 chains a level. A chain never
-ends on a synchronizer's first stage. The top's chains run through the top's
-own flops and then through the four partitions in order; the top's
-``reg_clk`` flops lead chain 7 behind a lockup latch. Clock gates are
+ends on a synchronizer's first stage. Each of the top's chains enters at
+its ``scan_in`` port, runs through the four partitions in order and then
+through the top's own flops; chain 7 ends with the top's ``reg_clk`` flops,
+behind a lockup latch, so ``scan_out[7]`` is timed on ``reg_clk``. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. ``scan_mode``
 bypasses the reset synchronizers, and the tester holds both resets inactive
 in shift.

@@ -1,0 +1,346 @@
+Lijiang-CTR integration guide
+=============================
+
+``tracker_top`` is delivered as a hard block of 3,574.08 x 2,381.40 um in IHP
+SG13G2. It holds its own logic, four copies of the partition ``antenna_pair``
+and 16 SRAM macros. You connect it through 693 signal pins on its west, east
+and south edges and ten TopMetal2 supply taps on its north and south edges,
+and you clock it with ``core_clk`` (115.2 MHz) and ``reg_clk`` (30.72 MHz).
+The ports and their protocols are given in the interface description.
+
+Views
+-----
+
+You receive the views of both levels, in ``build/views/tracker_top/`` and
+``build/views/antenna_pair/``. The top's GDS holds the whole layout, the
+partitions and memories included. You need the partition's views only to
+simulate, time or run LVS on the block flat, because the top's netlist instantiates
+``antenna_pair`` four times and the top's parasitics leave the partitions'
+nets out.
+
+======================  =======================================================
+File                    Content
+======================  =======================================================
+``NAME.gds``            the final layout
+``NAME.lef``            abstract with the outline, the pins and their antenna
+                        figures, and the obstructions
+``NAME_CORNER.lib``     timing view of one corner, ``slow`` (1.08 V, 125 C),
+                        ``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V, -40 C)
+``NAME.v``              netlist for simulation and timing, without fill,
+                        decap, diodes, taps and end caps
+``NAME_lvs.v``          netlist for LVS, with every cell and the supplies
+``NAME_RC.spef``        parasitics of one RC corner, ``max``, ``typ`` or
+                        ``min``
+``NAME_MODE.sdc``       stand-alone constraints of one mode, ``func`` or
+                        ``shift``
+``lef_check.txt``       the abstract checked against the netlist and the
+                        layout
+``sdc_check.txt``       each mode's constraints read back and timed again
+``liberty_check.txt``   partition only, the timing views against the routed
+                        partition's own port timing
+``manifest.tsv``        every file with its size, SHA-256, commit and tree
+                        state
+======================  =======================================================
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+You build everything from the repository root:
+
+========================  =====================================================
+Command                   What it does
+========================  =====================================================
+``make signoff``          builds both levels from a clean checkout to GDS,
+                          runs the sign-off command on each into
+                          ``build/signoff/NAME`` and then the project's own
+                          checks
+``make power-reports``    reads the two sign-off runs and writes the drop and
+                          current reports and drop maps to ``build/power/``
+``make views``            writes every view of both levels into
+                          ``build/views/NAME/``, with ``manifest.tsv``
+========================  =====================================================
+
+``make views`` never rebuilds a level. It reads the final layouts and the
+partition's timing views that ``make signoff`` leaves in ``build/``, and it
+stops if a layout changes while it runs.
+
+Every view file is byte-reproducible. All view files were identical over three
+rebuilds, and views made again from a clean checkout into another folder
+matched the delivered ones byte for byte. Two files record how they were made
+as well as what they hold. ``manifest.tsv`` names in its commit column the
+commit that the views were made from, and in its tree column whether that
+checkout was clean. ``sdc_check.txt`` names the folder that it checked. The
+SHA-256 column therefore identifies a delivery.
+
+Pins
+----
+
+Samples and seeds enter on the west edge and decisions and taps leave on the
+east edge, all in front of the strip between the two rows of partitions. The
+register port and scan sit near the middle of the south edge. The north edge
+carries supply taps alone. Every signal pin is 0.2 um wide and reaches 0.72 um
+into the block. Pins are at least 0.84 um apart on Metal3 and Metal5 and
+0.96 um apart on Metal2 and Metal4. Positions are pin centres, y on the west
+and east edges and x on the south edge, from the origin at the south-west
+corner.
+
+=================  =====  =====  ======  ======  ======  ======  ==================
+Interface          Ports  Edge   Metal2  Metal3  Metal4  Metal5  Position (um)
+=================  =====  =====  ======  ======  ======  ======  ==================
+samples            259    west           130             129     1,016.82 to
+                                                                 1,365.42
+seeds              131    west           64              67      1,126.02 to
+                                                                 1,286.46
+``core_clk``       1      west                           1       64.26
+``core_rst_n``     1      west           1                       64.26
+decisions          67     east           40              27      1,203.30 to
+                                                                 1,356.18
+tap output         131    east           61              70      1,117.62 to
+                                                                 1,356.18
+register port      83     south  45              38              1,728.48 to
+                                                                 1,866.72
+``reg_clk``        1      south  1                               1,808.16
+``reg_rst_n``      1      south  1                               1,779.36
+``scan_*``         18     south  9               9               1,619.04 to
+                                                                 1,686.24
+total              693           56      296     47      294
+=================  =====  =====  ======  ======  ======  ======  ==================
+
+Clocks
+------
+
+``core_clk`` enters on the west edge on Metal5, 64.26 um above the south-west
+corner, with ``core_rst_n`` at the same place on Metal3. The pin drives only
+the first repeater of the block's clock trunk (``sg13g2_buf_16``), which
+stands at the west end of the strip. ``reg_clk`` enters on the south edge on
+Metal2 among the register port's pins, and has its own tree, which reaches
+only the register port's logic. In the functional mode the two clocks are
+asynchronous to each other and meet only in the register block's handshake.
+
+The block was timed with ``sg13g2_buf_4`` driving every input, the clocks
+included, and 10 fF on every output. You should drive each clock pin with at
+least that strength. The timing views give the clock latency as a function of
+the slew at the pin, so your chip's timing sees the effect of a slower edge.
+
+The clock figures below are over every register of every level, with arrival,
+insertion delay and skew as the specification defines them (section
+Clocking). The port budgets count from the mean register arrival, so your
+registers on the block's interfaces should be clocked at that arrival.
+
+============  ======  ================  ========  ===============================
+Clock         Corner  Insertion delay   Skew      Run
+============  ======  ================  ========  ===============================
+``core_clk``  slow    3.041 ns          0.358 ns  S2 and S4, flat timing
+``core_clk``  fast    1.367 ns          0.175 ns  S2 and S4, flat timing
+``reg_clk``   slow    1.247 ns          0.026 ns  S2 and S4, flat timing
+``reg_clk``   fast    0.510 ns          0.039 ns  S2 and S4, flat timing
+============  ======  ================  ========  ===============================
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, and ``core_rst_n`` also through one in each partition, so your reset
+need not be synchronous to the clock. Each reset port is timed with a maximum
+delay of one period of its own clock and no hold check (constraints, section
+Exceptions), and the timing views carry it as a setup check against that
+clock. While the core reset is asserted, and until every
+partition has left reset, all ready outputs and ``tap_valid`` are low.
+
+A core reset alone returns every core register to its reset value, the
+configuration registers included. It clears the seed set, the snapshot ring
+and the power estimates, and leaves stale taps in the tap memory, so no
+decision is accepted until a full seed set has been written. Every input
+stream then discards beats until its first flag. No register access is
+acknowledged during a core reset, and one that is pending is carried out on
+the reset values once the reset ends.
+
+A register-clock reset alone returns the register port to idle with
+``cfg_ack`` low. An access whose request had already reached the core domain
+is carried out there but not acknowledged. The configuration and the core
+state are kept.
+
+While ``scan_mode`` is 1 the synchronizers pass the raw resets, so both resets
+must be held inactive during scan shift.
+
+Port budgets
+------------
+
+A budget is the part of the period that lies outside the block. It counts from
+the mean arrival of the clock at the block's registers and holds in both
+directions of its interface, so a ready output is budgeted like its data.
+Every minimum delay is 0. The time left inside is the period less the budget
+and the 0.25 ns setup uncertainty.
+
+=====================  ==============================  ============  ======  ===========
+Interface              Ports                           Clock         Budget  Left inside
+=====================  ==============================  ============  ======  ===========
+samples                ``sample_*``                    ``core_clk``  4.4 ns  4.03 ns
+seeds                  ``seed_*``                      ``core_clk``  4.4 ns  4.03 ns
+decisions              ``decision_*``                  ``core_clk``  3.1 ns  5.33 ns
+tap output             ``tap_*``                       ``core_clk``  3.1 ns  5.33 ns
+register port          ``cfg_*``                       ``reg_clk``   14 ns   18.3 ns
+scan                   ``scan_in[7:0]``,               ``core_clk``  2.5 ns  5.93 ns
+                       ``scan_out[6:0]``
+scan, end of chain 7   ``scan_out[7]``                 ``reg_clk``   2.5 ns  29.8 ns
+=====================  ==============================  ============  ======  ===========
+
+``scan_en`` and ``scan_mode`` are constants in each mode and have no budget,
+and the resets have only the bound given under Resets. The scan budgets
+follow from the partition boundary (constraints, section Port budgets).
+
+In shift mode both clocks run at 40 ns. Every scan port then has 18 ns each
+way, ``scan_out[7]`` again on ``reg_clk``, and the data and register ports keep
+the budgets of the table.
+
+Supply taps
+-----------
+
+Each rail enters through five taps on TopMetal2, three on the north edge and
+two on the south edge. The taps of a pair stand side by side, VDD to the west,
+10 um apart. The north taps are 20 um wide and the south taps 28 um. Every tap
+reaches the die edge. The VDD pins reach 24.36 um into the block, over its
+VDD ring, and the VSS pins 7.36 um, because the VSS rail crosses under the VDD
+ring on TopMetal1 inside the block.
+
+=======  ==============  ===============  ===============  =====
+Edge     Nominal place   VDD centre (um)  VSS centre (um)  Width
+=======  ==============  ===============  ===============  =====
+north    W/6             619              649              20 um
+north    W/2             1,879            1,909            20 um
+north    5W/6            2,988            3,018            20 um
+south    W/4             918              956              28 um
+south    3W/4            2,682            2,720            28 um
+=======  ==============  ===============  ===============  =====
+
+You must connect all ten taps. Bring a TopMetal2 strap of the tap's own net
+onto each pin across the die edge, at the tap's full width. TopMetal2 is
+obstructed everywhere inside the outline, so a tap cannot be reached from
+above or beside it within the block. The block's drop and current figures in
+the README take each tap as an ideal supply, and the drop of your grid up to
+the taps adds to them.
+
+Layers, obstructions and keep-outs
+----------------------------------
+
+The block uses every metal layer of the kit. Signals run on Metal1 to Metal5
+in the partitions and on Metal1 to TopMetal1 at the top. TopMetal1 also holds
+the east and west sides of the supply rings, the straps over the strip and the
+channels, and the straps over each partition's supply pins. TopMetal2 carries
+supply only: the rings' north and south sides, 10 um straps at a 120 um pitch
+over the whole die and the ten taps.
+
+The abstract obstructs each layer from Metal1 to TopMetal2 over the whole
+outline, so no layer is free for your wires over the block. The partition's
+abstract leaves TopMetal1 open on purpose, since that layer holds only its
+supply pins, over which the top draws its own straps.
+
+The flow sets no halo or keep-out outside the outline. Beyond the abstract's
+obstructions and the kit's spacing rules to them there is nothing to respect.
+
+Metal fill and density
+----------------------
+
+Neither level was filled with metal, and the kit's density rules were
+therefore not run on either. The rows hold filler cells, which are not metal
+fill. Fill is left to your fill step, because the density rules are judged in
+windows over the whole chip, and the block's area must be filled together with
+its surroundings. The block's timing was signed off without fill capacitance,
+so you should time the block again in the filled chip.
+
+Antenna rules
+-------------
+
+The block protects its own gates. Each partition has an antenna diode
+(``sg13g2_antennanp``) beside every input port, the clock pin's beside its
+root buffer. The top puts a diode beside every partition input and beside
+every top gate that a partition output drives, and the router added diodes
+where the block's own wires needed them. The top's own input ports have no
+diode of their own, except 29 of the 519 that carry one from the router's
+repair.
+
+The abstract gives every pin its antenna figures: the gate area behind each of
+the 519 inputs, the diffusion area on each of the 174 outputs and on the 29
+inputs with a diode, and the metal and cut areas of the block's own wire to the
+pin. You must check your wires into the block against these figures and add
+diodes on your side where a ratio fails.
+
+Scan
+----
+
+The block has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Each
+chain runs through ``u_pair0`` to ``u_pair3`` in turn and then through the
+top's own flops. Chain 7 ends with the top's ``reg_clk`` flops behind the
+lockup latch ``scan_lockup_7``, which is open while ``core_clk`` is low and
+holds the last ``core_clk`` flop's data for half a period.
+
+=======  ==========  =============  =================================  ============
+Chain    Flops       Per partition  Top                                Output clock
+=======  ==========  =============  =================================  ============
+0 to 6   3,801 each  711            957 ``core_clk`` flops             ``core_clk``
+7        3,864       706            952 ``core_clk`` flops, the        ``reg_clk``
+                                    latch, 88 ``reg_clk`` flops
+=======  ==========  =============  =================================  ============
+
+To shift, hold ``scan_en`` and ``scan_mode`` at 1 and both resets inactive, and
+drive ``core_clk`` and ``reg_clk`` from one edge at 40 ns (25 MHz). A full
+load takes 3,864 shift cycles. The clock gates take their test enable from
+``scan_en``, so every flop is clocked while you shift.
+
+In shift mode the two clocks are timed as one synchronous pair, and the only
+scan path between them is the lockup crossing of chain 7. It has about 20 ns
+of setup and of hold margin over both levels (constraints, section Scan shift
+crossing), so any skew that your clock network adds between the two clock
+pins in shift mode comes out of that margin.
+
+Using the views
+---------------
+
+Read ``tracker_top.lef`` with the kit's technology LEF. Your router then keeps
+off the whole outline and reaches each pin from outside it. The abstract
+leaves out three things: the free routing space over the block, which it
+covers with whole-layer obstructions, any obstruction on the via layers, which
+are not needed while every metal layer is blocked, and the supply grid behind
+the taps (rails, straps and rings). A drop analysis of your grid on the
+abstract therefore ends at the taps, and the block's own drop is in
+``build/power/``.
+
+The timing views hold one corner each, written in a session with only that
+corner loaded, from the functional constraints without their driving cells, so
+your own drivers are counted once. They time the functional mode alone, in
+which ``scan_en`` and ``scan_mode`` are held at 0 and have no arcs. Time the shift
+mode flat from the netlists, the parasitics and the shift constraints. Only
+the partition's timing views are compared with the layout's own port timing
+(``liberty_check.txt``).
+
+``NAME.v`` is for simulation and timing and ``NAME_lvs.v`` for LVS. Both
+instantiate ``antenna_pair`` as ``u_pair0`` to ``u_pair3``, whose netlists are
+the partition's.
+
+The parasitics come in three files a level. The kit's calibrated extraction
+rules are nominal only, so the typical file is the nominal extraction, and the
+max and min files are the same with every capacitance scaled by 1.12 and 0.88.
+Resistance stays nominal. The top's files leave each partition's nets out. You
+read the partition's files under each of the four instance paths.
+
+The constraints of each mode are stand-alone. They were written after the
+clock tree with every budget resolved to a number, and each delay names, with
+``-reference_pin``, the register nearest the mean clock arrival, so the files
+need nothing else. They keep the ``sg13g2_buf_4`` drivers and 10 fF loads.
+``sdc_check.txt`` shows that each file, read back, gives the worst slacks of
+the source constraints at every corner. Use them to time the block alone. In
+the chip your own paths replace the budgets, drivers and loads.
+
+Not signed off
+--------------
+
+The block is signed off as the README states, with these exceptions:
+
+- metal fill and the kit's density rules, and timing with fill capacitance
+- the drop of your grid up to the taps, and the drop and current inside the
+  SRAM macros, which are read as abstracts
+- scan capture, since only the functional and shift modes are timed, and the
+  switching of ``scan_en``, which is a constant in both
+- a comparison of the top's timing views with its layout
+- every item that the README lists under Open
