@@ -45,7 +45,7 @@ proc read_wire_steps {net} {
 # apart and leave no room for a wide wire there, and so do paths that a marker
 # has touched once widened.
 proc rebuild_trunk_wire {net layers clearance} {
-  global trunk_choice trunk_single trunk_narrow trunk_paths
+  global trunk_choice trunk_single trunk_narrow trunk_paths trunk_path_layers
   set tech [ord::get_db_tech]
   set rule [$net getNonDefaultRule]
   set wire [$net getWire]
@@ -118,6 +118,7 @@ proc rebuild_trunk_wire {net layers clearance} {
                 $key ne "" && ![dict exists $trunk_narrow $key]} {
         $encoder newPath $layer [dict get $step type] [$rule getLayerRule $layer]
         dict set trunk_paths $key [dict get $path_points $key]
+        dict set trunk_path_layers $key [$layer getName]
         incr widened
       } else {
         $encoder newPath $layer [dict get $step type]
@@ -208,8 +209,8 @@ proc read_markers {report} {
     } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
       set nets [regexp -all -inline {net:(\S+)} $sources]
       set nets [lmap {match net} $nets {set net}]
-    } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
-      lappend markers [list $nets $x0 $y0 $x1 $y1]
+    } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)(?: on Layer (\S+))?} $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $nets $x0 $y0 $x1 $y1 $layer]
     }
   }
   return $markers
@@ -226,10 +227,12 @@ proc read_markers {report} {
 # goes back to the router, which may reroute trunk wires with single cuts
 # again, so the rounds then start over, for a few cycles.
 proc double_trunk_vias {trunk_nets layers clearance rounds folder} {
-  global trunk_choice trunk_single trunk_narrow trunk_paths
+  global trunk_choice trunk_single trunk_narrow trunk_paths trunk_path_layers
   set trunk_choice {}
   set trunk_single {}
   set trunk_narrow {}
+  set trunk_path_layers {}
+  set moved {}
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set reach 0.6
   set names [lmap net $trunk_nets {$net getName}]
@@ -255,17 +258,49 @@ proc double_trunk_vias {trunk_nets layers clearance rounds folder} {
       puts "route: trunk cycle $cycle round $round, $doubled vias doubled, $widened paths widened,\
         [llength $markers] markers, [llength $spacing_markers] inside the rule's spacing"
       if {[llength $markers] == 0} {
+        restore_trunk_vias $trunk_nets $layers $clearance $names $folder
         return 0
       }
 
-      # step the vias under each marker
-      set stepped 0
+      # route again the signal nets inside the rule's spacing
+      #
+      # The router keeps the rule's spacing from the trunk's metal as it now
+      # stands, double cuts included, so moving the other net keeps them.
+      # A net gets two tries before the trunk gives way instead.
+      set kept {}
+      set others {}
       foreach marker $markers {
-        lassign $marker nets x0 y0 x1 y1
-        puts "route: trunk marker on [join $nets {, }] at ($x0, $y0) to ($x1, $y1)"
+        lassign [lindex $marker 0] trunk other
+        set net [expr {$other eq "" ? "NULL" : [[ord::get_db_block] findNet $other]}]
+        if {$marker in $spacing_markers && $other ni $names && $net ne "NULL" && ![$net isSpecial] &&
+            [$net getWire] ne "NULL" && (![dict exists $moved $other] || [dict get $moved $other] < 2)} {
+          if {$other ni $others} {
+            lappend others $other
+            dict incr moved $other
+            odb::dbWire_destroy [$net getWire]
+          }
+        } else {
+          lappend kept $marker
+        }
+      }
+      if {[llength $others] > 0} {
+        puts "route: trunk round $round, [llength $others] nets inside the rule's spacing routed again: [join $others {, }]"
+        detailed_route -output_drc $folder/reports/route.drc.rpt -verbose 0
+      }
+      set markers $kept
+
+      # step the vias under each marker on its layer
+      set stepped [llength $others]
+      foreach marker $markers {
+        lassign $marker nets x0 y0 x1 y1 layer
+        puts "route: trunk marker on [join $nets {, }] at ($x0, $y0) to ($x1, $y1) on $layer"
         foreach key [dict keys $trunk_single] {
-          lassign $key name x y
+          lassign $key name x y lower
           if {$name ni $nets || $name ni $names} {
+            continue
+          }
+          set upper [[[dict get $trunk_single $key] getTopLayer] getName]
+          if {$layer ne "" && $layer ne $lower && $layer ne $upper} {
             continue
           }
           set x [expr {$x / double($micron)}]
@@ -276,9 +311,12 @@ proc double_trunk_vias {trunk_nets layers clearance rounds folder} {
           }
         }
 
-        # narrow the widened paths under it
+        # narrow the widened paths under it on its layer
         foreach key [dict keys $trunk_paths] {
           if {[lindex $key 0] ni $nets} {
+            continue
+          }
+          if {$layer ne "" && [dict exists $trunk_path_layers $key] && [dict get $trunk_path_layers $key] ne $layer} {
             continue
           }
           set points [dict get $trunk_paths $key]
@@ -305,25 +343,72 @@ proc double_trunk_vias {trunk_nets layers clearance rounds folder} {
     # let the router clear what no via change clears
     #
     # The router's own check counts metal inside a rule's spacing but leaves
-    # it, so the other net of each such place is taken up and routed again,
-    # or the trunk net itself where the other is a supply or a pin.
+    # it. Where no via change and no move of a signal net has cleared such a
+    # place, the trunk net itself is routed again, keeping the choices made
+    # so far; the vias that these leave single are tried again at the end.
     set rerouted 0
-    foreach marker $spacing_markers {
-      lassign [lindex $marker 0] trunk other
-      set net [[ord::get_db_block] findNet $other]
-      if {$other in $names || $net eq "NULL" || [$net isSpecial]} {
-        set net [[ord::get_db_block] findNet $trunk]
+    foreach marker $markers {
+      if {$marker ni $spacing_markers || $cycle == 3} {
+        continue
       }
+      set net [[ord::get_db_block] findNet [lindex $marker 0 0]]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
       }
     }
     puts "route: trunk cycle $cycle, $rerouted nets inside the rule's spacing routed again"
-    detailed_route -output_drc $folder/reports/route.drc.rpt -verbose 0
+    if {$cycle < 3} {
+      detailed_route -output_drc $folder/reports/route.drc.rpt -verbose 0
+    }
   }
   puts "route: trunk markers left to the router after 3 cycles"
   return 1
+}
+
+# Try the double cuts again at each via that the rounds left single
+#
+# A via was left single while its place had a marker, which a later move of
+# either net may have cleared. Each such via tries its variants in turn and
+# keeps the first that leaves no marker.
+proc restore_trunk_vias {trunk_nets layers clearance names folder} {
+  global trunk_choice trunk_single trunk_paths
+  set restored 0
+  foreach key [dict keys $trunk_choice] {
+    if {![dict exists $trunk_single $key]} {
+      continue
+    }
+    set given [dict get $trunk_choice $key]
+    if {$given < 4} {
+      continue
+    }
+    set kept 0
+    for {set choice 0} {$choice < 4 && !$kept} {incr choice} {
+      dict set trunk_choice $key $choice
+      set trunk_paths {}
+      foreach net $trunk_nets {
+        rebuild_trunk_wire $net $layers $clearance
+      }
+      detailed_route -check_only -output_drc $folder/reports/trunk.drc.rpt -verbose 0
+      set count [llength [rule_spacing_markers $trunk_nets]]
+      foreach marker [read_markers $folder/reports/trunk.drc.rpt] {
+        if {[llength [lmap name [lindex $marker 0] {expr {$name in $names ? $name : [continue]}}]] > 0} {
+          incr count
+        }
+      }
+      set kept [expr {$count == 0}]
+    }
+    if {$kept} {
+      incr restored
+    } else {
+      dict set trunk_choice $key $given
+    }
+  }
+  set trunk_paths {}
+  foreach net $trunk_nets {
+    rebuild_trunk_wire $net $layers $clearance
+  }
+  puts "route: trunk vias doubled again at the end: $restored"
 }
 
 # Rectangles of a net's wire by layer, vias expanded into their layer boxes
@@ -359,7 +444,8 @@ proc wire_rects {net} {
 # The router's check counts these places but does not place them, and the
 # via rewrite above can widen a trunk past what the router left free. Each
 # place comes back as a marker: the two nets and the box between the shapes,
-# in microns. Special wires and block pins count as metal of their nets. A
+# in microns. Special wires and block pins count as metal of their nets, and
+# the level's own pins as metal that cannot move. A
 # block's obstructions are left out: the abstract bloats them up to the sides
 # of every pin, and the metal inside is checked at the block's own level.
 proc rule_spacing_markers {rule_nets} {
@@ -408,7 +494,7 @@ proc rule_spacing_markers {rule_nets} {
     foreach bterm [$net getBTerms] {
       foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-          lappend others [list $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend others [list "$name pin" [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
@@ -471,7 +557,7 @@ proc rule_spacing_markers {rule_nets} {
       set right [expr {max(max($x0, $a0), min($x1, $a1)) / double($micron)}]
       set bottom [expr {min(max($y0, $b0), min($y1, $b1)) / double($micron)}]
       set top [expr {max(max($y0, $b0), min($y1, $b1)) / double($micron)}]
-      set marker [list [list $name $owner] $left $bottom $right $top]
+      set marker [list [list $name $owner] $left $bottom $right $top $layer]
       if {![dict exists $seen $marker]} {
         dict set seen $marker 1
         lappend markers $marker
