@@ -92,7 +92,7 @@ proc rebuild_trunk_wire {net layers clearance} {
       }
       set previous $point
       if {$key eq ""} {
-        set key "$name $point"
+        set key "$name $point $layer"
       }
       dict lappend path_points $key $point
     } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
@@ -111,7 +111,7 @@ proc rebuild_trunk_wire {net layers clearance} {
     if {$op == $odb::dbWireDecoder_PATH} {
       set layer [dict get $step layer]
       set next [lindex $steps [expr {$index + 1}]]
-      set key [expr {$next ne "" && [dict exists $next point] ? "$name [dict get $next point]" : ""}]
+      set key [expr {$next ne "" && [dict exists $next point] ? "$name [dict get $next point] [$layer getName]" : ""}]
       if {$next ne "" && [dict get $next op] == $odb::dbWireDecoder_RULE} {
         $encoder newPath $layer [dict get $step type] [dict get $next rule]
       } elseif {$rule ne "NULL" && [$layer getName] in $layers && ![dict exists $near $index] &&
