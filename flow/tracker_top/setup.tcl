@@ -78,4 +78,7 @@ set antenna_margin 30
 set trunk_rounds 4
 
 # finish
+# A port driver is made stronger beyond 80% of its load limit (pF), since the
+# flow's extraction reads about a tenth less load than sign-off's
+set finish_port_sizes {sg13g2_buf_1 {0.24 sg13g2_buf_4} sg13g2_buf_2 {0.48 sg13g2_buf_4}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
