@@ -139,12 +139,12 @@ and of hold margin. Its slack over both levels, from the flat timing check:
 =======  ===========  ==========  =========================================
 Corner   Setup slack  Hold slack  Endpoint
 =======  ===========  ==========  =========================================
-slow     17.109 ns    21.957 ns   ``u_register_block.held_addr[9]``, SCD
-fast     18.493 ns    20.933 ns   ``u_register_block.held_addr[9]``, SCD
+slow     17.010 ns    22.083 ns   ``u_register_block.held_addr[9]``, SCD
+fast     18.503 ns    20.935 ns   ``u_register_block.held_addr[9]``, SCD
 =======  ===========  ==========  =========================================
 
-These figures come from ``make check-flat-timing`` on the layouts of runs S2
-and S4 (commit ``0e4c9c9``) with these constraints.
+These figures come from the flat timing check of ``make signoff`` on the
+release build (run S5, commit ``470fe2c``).
 
 Checking the constraints
 ------------------------

@@ -130,10 +130,10 @@ registers on the block's interfaces should be clocked at that arrival.
 ============  ======  ================  ========  ===============================
 Clock         Corner  Insertion delay   Skew      Run
 ============  ======  ================  ========  ===============================
-``core_clk``  slow    3.041 ns          0.358 ns  S2 and S4, flat timing
-``core_clk``  fast    1.367 ns          0.175 ns  S2 and S4, flat timing
-``reg_clk``   slow    1.247 ns          0.026 ns  S2 and S4, flat timing
-``reg_clk``   fast    0.510 ns          0.039 ns  S2 and S4, flat timing
+``core_clk``  slow    2.884 ns          0.351 ns  S5, flat timing
+``core_clk``  fast    1.272 ns          0.158 ns  S5, flat timing
+``reg_clk``   slow    1.079 ns          0.021 ns  S5, flat timing
+``reg_clk``   fast    0.459 ns          0.035 ns  S5, flat timing
 ============  ======  ================  ========  ===============================
 
 Resets

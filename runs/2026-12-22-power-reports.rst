@@ -1,13 +1,14 @@
 Supply drop and current density reports
 =======================================
 
-``make power-reports`` read the signed-off runs in ``build/signoff/antenna_pair``
-(report written 16:59) and ``build/signoff/tracker_top`` (report written 18:43)
-and wrote the reports and drop maps to ``build/power/`` in 18 s. The sign-off
-command was not run again. Each run solves the static drop at the peak
-workload, and the solution is linear in the currents, so every figure below is
-the run's own figure times 1.25. The top's run draws each partition's 28.86 mW,
-measured in the partition's own run, at that copy.
+``make power-reports`` read the sign-off runs of the release build (run S5,
+commit ``470fe2c``, in ``build/signoff/antenna_pair`` and
+``build/signoff/tracker_top``) and wrote the reports and drop maps to
+``build/power/``. The sign-off command was not run again. Each run solves the
+static drop at the peak workload, and the solution is linear in the currents,
+so every figure below is the run's own figure times 1.25. The top's run draws
+each partition's 29.96 mW, measured in the partition's own run, at that copy,
+and 127.94 mW in all.
 
 Figures
 -------
@@ -20,23 +21,22 @@ worst element's share of half the technology LEF's DC limit.
 Level          Rail  Drop   Drop    Worst node (um)     Levels added   Current  Layer
                      (mV)   (%)                         (%)
 =============  ====  =====  ======  ==================  =============  =======  =========
-antenna_pair   VDD   0.408  0.034   (1081.92, 234.36)   0.315          19.9%    Metal1
-antenna_pair   VSS   0.456  0.038   (692.16, 192.78)    0.576          17.6%    Metal1
-tracker_top    VDD   3.516  0.293   (1666.56, 1016.82)  0.315          17.7%    Metal1
-tracker_top    VSS   6.657  0.555   (1667.96, 1013.34)  0.576          22.8%    TopVia2
+antenna_pair   VDD   0.415  0.035                       0.325          20.0%    Metal1
+antenna_pair   VSS   0.475  0.040                       0.597          17.7%    Metal1
+tracker_top    VDD   3.577  0.298   (1909.92, 1016.82)  0.325          18.8%    Metal1
+tracker_top    VSS   6.859  0.572   (1665.08, 1013.34)  0.597          23.6%    TopVia2
 =============  ====  =====  ======  ==================  =============  =======  =========
 
 Every figure passes. The drop with the levels added is worst at ``u_pair3`` on
-VDD (3.78 mV) and at ``u_pair2`` on VSS (6.91 mV), against the 2% limit (24 mV).
-Adding both levels' worst drops regardless of place gives 0.593%, which is
-the figure of the project's own IR check. The top's worst node on both rails
-lies in the strip beside ``core_clk_branch_u_pair2_buffer``. The worst current
-is on the single-cut TopVia2 of the north VSS tap at W/6 and on the 0.44 um
-Metal1 rails of the partition::
+VDD (3.91 mV) and at ``u_pair2`` on VSS (7.16 mV), against the 2% limit (24 mV).
+Adding both levels' worst drops regardless of place gives 0.611% on VSS and
+0.333% on VDD, the figures of the project's own IR check. The top's worst
+node on both rails lies in the strip beside the partition clock branch
+buffers. The worst current is on the single-cut TopVia2 of the north VSS tap
+at W/6 and on the 0.44 um Metal1 rails of the partition::
 
-  tracker_top    VSS      6.657  0.5548     0.5760    22.8% TopVia2    pass
-  VSS   TopVia2      22.8%    1.1408    5.0000  TopVia2EWNS (1 cuts) at (639.95, 2374.99)   pass
-  VDD   Metal1       19.9%    0.0437    0.2200  0.44 um wide at (997.81, 302.40)             pass
+  tracker_top    VSS      6.859  0.5716     0.5966    23.6% TopVia2    pass
+  VSS   TopVia2      23.6%    1.1810    5.0000  TopVia2EWNS (1 cuts) at (639.95, 2374.99)   pass
   power reports: PASS
 
 .. image:: pictures/tracker_top-drop-VDD.png
@@ -57,10 +57,7 @@ Not checked
 - The top's voltage file gives one node for each partition copy, and the sum
   with the levels added takes the top's drop at that node for the whole copy.
 - The top's run calls its power and drop estimates, because each partition's
-  power is the figure that the configuration gives (28.86 mW).
+  power is the figure that the configuration gives (29.96 mW).
 - Power comes from activity without cell delays, so glitch power is left out.
 - The supplies are ideal at the tap points (24 a rail at the top, 272 in the
   partition). Package and bond wires are not modelled.
-- The partition's abstract was rebuilt at 20:25, after the top's run. Its size
-  and supply pins equal the copy that the top's run kept, so the current check
-  read the same pins as the run.

@@ -159,6 +159,31 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 0
      - 667,748
      - `Whole sign-off <2026-12-22-whole-signoff.rst>`_
+   * - S5
+     - ``ea78dbb`` (partition), ``470fe2c`` (top)
+     - both
+     - clean build in a fresh clone, ``make signoff`` with ``--record``;
+       the top rebuilt and signed off again at ``470fe2c`` after a port
+       driver's load failed; every own check: SIGNOFF PASS at both levels
+     - +0.721 / +2.013
+     - 0
+     - +0.086 / +0.034
+     - 0
+     - 0
+     - 607,869 / 666,422
+     - `Release 1.0 <2026-12-22-release-1.0.rst>`_
+   * - R1
+     - ``470fe2c``
+     - both
+     - ``signoff run --release`` on S5's build: partition SIGNOFF PASS,
+       top SIGNOFF PASS
+     - +0.721 / +2.013
+     - 0
+     - +0.086 / +0.034
+     - 0
+     - 0
+     - 607,869 / 666,422
+     - `Release 1.0 <2026-12-22-release-1.0.rst>`_
 
 RTL freeze
 ----------
