@@ -312,7 +312,17 @@ your own drivers are counted once. They time the functional mode alone, in
 which ``scan_en`` and ``scan_mode`` are held at 0 and have no arcs. Time the shift
 mode flat from the netlists, the parasitics and the shift constraints. Only
 the partition's timing views are compared with the layout's own port timing
-(``liberty_check.txt``).
+(``liberty_check.txt``), at the median slews and loads of the partition's pins
+in the routed top, against a limit of 50 ps. On the release build (run S5)
+the largest differences are:
+
+======  ================  ====================================
+Corner  Difference        Port
+======  ================  ====================================
+slow    -1.1 ps           ``tap_data[7]``, early clock to output
+typ     -1.6 ps           ``tap_data[7]``, early clock to output
+fast    -1.2 ps           ``tap_data[7]``, early clock to output
+======  ================  ====================================
 
 ``NAME.v`` is for simulation and timing and ``NAME_lvs.v`` for LVS. Both
 instantiate ``antenna_pair`` as ``u_pair0`` to ``u_pair3``, whose netlists are
