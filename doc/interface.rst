@@ -167,6 +167,12 @@ Address    Name          Reset   Fields
                                  cleared when the set is released after
                                  symbol 43; bits 21:16: next symbol (0
                                  between slots)
+0x0018     ADAPT_HOLD    0x0     bit ``u``: 1 holds user ``u``'s taps, whose
+                                 step is broadcast as 0 (specification,
+                                 section Step sizes); bits 15:0
+0x001C     REVISION      fixed   read only: bits 7:4 major and bits 3:0
+                                 minor release, 0x11 in release 1.1;
+                                 writes are ignored
 0x0040     USER0         0x0     bits 15:0: channelization code of user
  + 4u                            ``u``; bits 22:16: midamble shift ``K_u``
 0x0080     MIDAMBLE0     0x0     basic midamble code bits 31:0; MIDAMBLE1
@@ -175,9 +181,15 @@ Address    Name          Reset   Fields
 =========  ============  ======  ========================================
 
 A write lands at once and reads back at once. The tracker works from a copy
-of CONTROL, MODULATION, STEP, SCRAMBLE, USER and MIDAMBLE that is taken when
-the word with ``seed_first`` is accepted, so a write during a slot applies
-from the next slot on. Status bits are set and cleared in the same cycle in
+of CONTROL, MODULATION, STEP, SCRAMBLE, ADAPT_HOLD, USER and MIDAMBLE that is
+taken when the word with ``seed_first`` is accepted, so a write during a slot
+applies from the next slot on. A core reset returns ADAPT_HOLD and its copy
+to 0, so that no user is held until it is written again and a new slot has
+started; a register-clock reset keeps both. REVISION is wired from tie cells
+and is the same in every reset state: each of its eight bits has a pair of
+tie cells, one high and one low, side by side near the read path, with only
+one of them connected, so that a later release can change the value in metal
+alone. Status bits are set and cleared in the same cycle in
 the core domain; setting wins.
 
 Where requests meet

@@ -16,6 +16,12 @@ broadcasts both to the four partitions. Each partition rebuilds the received
 chips from its taps, forms the error against its buffered samples and updates
 its taps.
 
+This document describes release 1.1: release 1.0 with the adaptation hold
+(section Step sizes) and the ``REVISION`` register, both taken into the routed
+1.0 layout by an engineering change order (ECO) at the top, and spare cells
+added at both levels for later metal-only changes (sections Partition
+floorplan and Top floorplan). ``REVISION`` reads the release: 0x11.
+
 The ports, registers and transfer rules are in the interface description
 (``doc/interface.rst``). This document gives the arithmetic, the sequencing,
 the floorplan and the clocking.
@@ -194,6 +200,26 @@ step used for symbol ``n`` comes from the estimate after decision ``n - 1``
 (after reset, from 4096). A decision with ``decision_first`` in mid-slot
 starts symbol 0 with the usual step and the live taps; its clear also cancels
 a midamble tail already sent.
+
+Adaptation hold
+~~~~~~~~~~~~~~~
+
+Bit ``u`` of ``ADAPT_HOLD`` at 1 holds user ``u``'s taps. The top then
+broadcasts that user's step as 0 in place of ``step_u``, so that by the tap
+update's rounding::
+
+    D_t = (G_t * 0 + 32768) >>> 16 = 0
+
+and every tap of the user keeps its value in every partition. Everything else
+goes on as without the hold: the user's chips are still spread, broadcast,
+kept in the chip window and used in the reconstruction and the error of the
+other users' taps, and its power estimate ``Pw_u`` is still updated after each
+decision, so that the step that follows a release of the hold is the one that
+the estimate gives at that time. Like CONTROL, MODULATION and STEP, the
+tracker works from the copy of ``ADAPT_HOLD`` taken when the word with
+``seed_first`` is accepted: a write applies from the next slot on, for every
+symbol of that slot, and it reads back at once. With every bit at 1 no tap
+changes during the slot.
 
 Tap stream and snapshots
 ------------------------
