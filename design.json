@@ -23,6 +23,7 @@
     "rtl/top/decision_spreader.sv",
     "rtl/top/midamble_source.sv",
     "rtl/top/register_block.sv",
+    "rtl/top/revision_ties.sv",
     "rtl/top/sample_router.sv",
     "rtl/top/seed_router.sv",
     "rtl/top/step_control.sv",
@@ -78,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=registers",
-      "+test=restart"
+      "+test=restart",
+      "+test=hold"
     ]
   },
   "spec": "doc/spec.rst",
