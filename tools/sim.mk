@@ -12,7 +12,7 @@ SIM_RTL := rtl/common/tracker_pkg.sv $(filter-out rtl/common/tracker_pkg.sv,$(so
   $(sort $(wildcard rtl/antenna_pair/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS := $(SIM_MEMORIES)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SIM_MEMORIES)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SIM_MEMORIES)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SIM_MEMORIES)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  tb/cells/sg13g2_slgcp_1.v
+  tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_tiehi.v tb/cells/sg13g2_tielo.v
 SIM_BENCH := tb/stream_checker.sv tb/register_port_checker.sv tb/tracker_tb.sv
 SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 

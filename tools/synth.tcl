@@ -41,6 +41,13 @@ foreach module [setting SYNTH_BLACKBOXES] {
 read_rtl -top [setting SYNTH_TOP] [setting SYNTH_SOURCES]
 link_design
 
+# Keep the tie cells that the source places itself. One of each pair has an
+# open output and would otherwise be removed as unused.
+set source_ties [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*" *]
+if {[llength $source_ties] > 0} {
+  set_dont_touch $source_ties
+}
+
 # read constraints
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
