@@ -26,7 +26,7 @@ Command                    What it does
 =========================  ==================================================
 
 The sign-off command runs the same runs for its bench, coverage and mutant
-checks. All eleven runs together take about 15 s in the simulator, well under
+checks. All twelve runs together take about 10 s in the simulator, well under
 the 40 s that these checks allow.
 
 Test case files
@@ -42,8 +42,13 @@ value a line in hexadecimal, as read by ``$readmemh``:
 File                       Line
 =========================  ===================================================
 ``segK_counts.hex``        five lines: register writes, sample words, seed
-                           words, decision words, tap words of the segment
+                           words, decision words, tap words of the segment;
+                           a sixth, writes during traffic, where there are
+                           any
 ``segK_regs.hex``          ``{address[15:0], data[31:0]}``, 12 digits
+``segK_writes.hex``        ``{decisions[15:0], address[15:0], data[31:0]}``,
+                           16 digits: a write made once that many decisions
+                           of the segment have been accepted
 ``segK_samples.hex``       ``{first, data[255:0]}``, 65 digits
 ``segK_seeds.hex``         ``{first, data[127:0]}``, 33 digits
 ``segK_decisions.hex``     ``{first, data[63:0]}``, 17 digits
@@ -53,7 +58,11 @@ File                       Line
 =========================  ===================================================
 
 Register writes are applied through the register port before the seed word
-with the first flag, so the configuration copy taken with it holds them.
+with the first flag, so the configuration copy taken with it holds them. A
+write during traffic is placed inside a slot, well before the next slot's
+seed set, so the model applies it to that next set's copy. The files of
+``hold`` begin with a comment line that marks them as generated. The cases
+of release 1.0 keep their files as they were, without it.
 Samples, seeds and decisions of a segment are sent in file order. The expected
 tap words come in file order, 256 for each decision.
 
@@ -163,6 +172,15 @@ Case               What it holds
                    stop after field 1, then a ``decision_first`` in place of
                    symbol 10 that starts slot 2, for 24 symbols (56 in
                    all).
+``hold``           16 users with 8 taps, users 0 to 3 and 8 to 11 on 16QAM,
+                   ``MU`` 0x0C00, three slots with their own seed sets.
+                   ``ADAPT_HOLD`` holds users 0, 1 and 8 in slot 0, users 4,
+                   5 and 8 in slot 1 and every user in slot 2 (6 symbols).
+                   The values for slots 1 and 2 are written after decision
+                   10 of the slot before. Users 0 and 1 send inner 16QAM
+                   points, so their estimates fall to the floor while they
+                   are held, and their steps in slot 1 are four times those
+                   of an estimate left at 4,096.
 =================  =========================================================
 
 In the ``restart`` case the channel goes on from slot to slot, and no seed
@@ -180,6 +198,13 @@ less than 4 cycles apart, when a ready or ``tap_valid`` is high in a core
 reset, or when the register port breaks its handshake. Every STATUS read is
 checked against the sticky events that the testbench has caused, and a run
 fails after 20,000 cycles without a transfer.
+
+The testbench also keeps its own copy of ``ADAPT_HOLD`` and CONTROL, taken
+when it sees the seed word with the first flag accepted and cleared by a core
+reset. Every tap of a user that this copy holds must equal the seed that the
+testbench sent for it in that slot's set, whatever the model says. A write
+to either register that is still in flight when the seed word is accepted
+leaves the copy unknown, and its slot is then compared with the model alone.
 
 =======================  ============  ========================================
 Run                      Case          Checks
@@ -213,14 +238,20 @@ Run                      Case          Checks
                                        access in the first cycle after a
                                        second core reset; the words are
                                        discarded and the registers read their
-                                       reset values
+                                       reset values. ``ADAPT_HOLD`` is
+                                       written with 0xFFFF before the first
+                                       reset and reads 0 after it, and
+                                       segment 1, which does not write it,
+                                       must track every user
 ``+test=reset_reg``      mixed         register-clock reset during an
                                        acknowledged write, a waiting write, a
                                        read and with the port idle; access in
                                        the first cycle after; configuration
-                                       kept
-``+test=registers``      mixed         reset values, ID, unmapped addresses and
-                                       field widths; a word without its first
+                                       kept, ``ADAPT_HOLD`` included
+``+test=registers``      mixed         reset values, ID, ``REVISION`` 0x11
+                                       before and after a write to it,
+                                       unmapped addresses and field widths; a
+                                       word without its first
                                        flag ahead of every stream; write 1 to
                                        clear; configuration writes and STATUS
                                        during traffic; at the end a
@@ -245,6 +276,17 @@ Run                      Case          Checks
                                        symbol before its samples; restarts
                                        taken ahead of their samples counted;
                                        decision sync bit
+``+test=hold``           hold          every word, with random gaps, and the
+                                       held taps against their seeds in all
+                                       three slots; each ``ADAPT_HOLD`` write
+                                       in traffic read back at once; a
+                                       register-clock reset at symbol 20 of
+                                       slot 1, after which ``ADAPT_HOLD``
+                                       reads the value written in slot 1,
+                                       slot 1 keeps its users held and slot
+                                       2 holds every user. Fails unless some
+                                       held taps were checked and every
+                                       slot's copy was known.
 =======================  ============  ========================================
 
 A decision with the first flag in mid-slot is taken while ``decision_ready``
@@ -284,7 +326,10 @@ third edge after reset on, every cycle is checked as follows:
 core reset in a run clears ``status_alive``, ``tap_valid``, ``status_done`` and
 ``status_seeds_complete`` at once, and they must stay low on every edge while
 it lasts. The checks then start again from an empty ring and no seed set, as
-the specification's section "Resets" gives.
+the specification's section "Resets" gives. With ``scan_mode`` high the raw
+reset passes the synchronizer, and ``+test=resets`` pulses it between two
+edges. The checks then start again after the first edge, on which
+``status_alive`` must rise.
 
 The testbench sends a symbol's chips only after the sample beats that
 ``symbols.hex`` gives for it and while ``status_set_free`` is high. A sample
@@ -344,8 +389,11 @@ Partition run            Case            Checks
 ``+test=resets``         pair_mixed      core resets after seed tap 99, in the
                                          pass of symbol 3 while the stream
                                          sends (``tap_stop`` held until three
-                                         sets wait) and between the step beats
-                                         of symbol 0; after the first, 300
+                                         sets wait), between two edges with
+                                         ``scan_mode`` high while a full ring
+                                         drains (at tap 45 of its second set)
+                                         and between the step beats of
+                                         symbol 0; after the first, 300
                                          seed beats without the first flag
                                          must leave the set incomplete; then
                                          every word of the case from the start
@@ -430,25 +478,84 @@ when it leaves                       step, midamble or chip beats ends with
                                      it wrapping to 0.
 ===================================  =========================================
 
+The top's draw at release 1.1 is the same as at release 1.0, and the top
+testbench catches 27 of its 30 mutants and 19 of the 20 in control logic.
+The four survivors are rows of the table above. For each, a run was sought
+that shows it at the ports whatever the simulator's start state, a core
+reset in mid-run included, and none exists:
+
+``tap_store``: ``seed_active_q`` loaded on every cycle (``u_pair2``)
+  The flag differs while the partition is outside a set, and in an idle
+  cycle between beats 254 and 255. The four beats of a seed word reach the
+  partition on consecutive cycles, so no such idle cycle occurs, and the
+  fault shows only with a beat that has no first flag outside a set. The
+  seed router numbers the words from the one with ``seed_first`` and
+  discards the others at the port, so each partition's share of a set begins
+  with a flagged beat. Both levels release a core reset through
+  synchronizers of the same depth, so a reset opens no gap either. The
+  partition testbench catches this mutant.
+
+``code_window``: ``window_chip_q`` without reset (``u_pair2``)
+  A core reset in mid-slot leaves old chips in the window but clears their
+  valid bits, and each chip moves with its valid bit until it leaves the
+  window. A lane whose chip is not valid registers a zero product, in the
+  reconstruction and in the update.
+
+``step_control``: bit 13 of the power update stuck at 0
+  Each update moves ``Pw_u`` towards the decision's power without passing it,
+  so every estimate stays between 820 and 7,380, and the sum never reaches
+  8,192. The adaptation hold leaves the estimates running as before.
+
+``symbol_sequencer``: the seed condition inverted for ``beat``
+  ``beat`` is then cleared while the sequencer waits for seeds instead of
+  when it leaves. It is already 0 there, because every run of step, midamble
+  or chip beats ends with it wrapping to 0 and no other state changes it.
+
 A mutant that the proof settles is replaced by another, so a run may list
 only some of these.
 
 The partition's sign-off draws its mutants from the partition's RTL and
 judges them with the partition testbench alone. The ``tap_store`` mutant
 above fails ``+test=resets`` there, which sends seed beats without the first
-flag after a reset. The partition's draw also holds these two, which change
-no output:
+flag after a reset.
 
-===================================  =========================================
-Mutant                               Why no output changes
-===================================  =========================================
-``snapshot_buffer``: ``emit_low_q``  The register loads ``read_returning_q``,
-without reset                        which the reset clears, on every edge,
-                                     so the first edge in reset clears it
-                                     too. The synchronized reset lasts at
-                                     least two edges, and ``tap_valid`` is
-                                     held low until it ends.
-``error_unit``: ``error_write_q``    The same holds with ``read_valid_q``.
-without reset                        The error-store entries that it
-                                     enables are held in reset meanwhile.
-===================================  =========================================
+A register that loses its reset still loads its input on each edge of a
+reset. The synchronized reset lasts at least two edges, so after it such a
+register differs only where its input has a different reset state. With
+``scan_mode`` high the raw reset reaches the flops directly, and a pulse
+between two edges leaves the register as it was. ``+test=resets`` holds one
+such pulse while the stream drains a full ring. These mutants of the
+partition's draw had survived its testbench:
+
+``snapshot_buffer``: ``emit_low_q`` without reset
+  Caught by ``+test=resets``. The reset comes while the port shows the
+  second tap of a word, when ``emit_low_q`` already holds 1 for the next
+  word. Without its reset the register keeps that 1, and ``tap_valid`` rises
+  on the first edge after the reset with no set started. A reset at the first
+  tap of a word, where ``emit_low_q`` is 0, does not catch it.
+
+``error_unit``: ``error_write_q`` without reset
+  No run can catch it. A reset between two edges can leave the register at
+  1, and the one store write that follows puts ``error_word_q`` into the
+  entry of antenna 0, chip 0. The reset has cleared both the word and the
+  entry to 0, so the entry keeps its reset value.
+
+``error_unit``: ``error_chip_q`` without reset
+  No run can catch it. The chip number selects an entry only together with
+  ``error_write_q``, which is reset, and it is loaded again on every edge.
+  The sign-off command's proof normally settles this mutant, which is then
+  replaced. A run in which the proof does not finish in its time limit
+  counts it as a survivor.
+
+``code_window``: ``window_chip_q`` without reset
+  No run can catch it, as the table above gives. The valid bits are cleared
+  by a reset between two edges as well, so a chip from before any reset is
+  never valid.
+
+``error_unit``: the store gate of antenna 0, chip 11 on the inverted clock
+  No run can catch it. The entry is written on the falling edge instead of
+  the next rising edge, with the same enable and data. Its one reader is lane
+  3 in the second update pass, at least 256 cycles later, because the passes
+  of a symbol have fixed lengths. The reset is the only input that acts
+  between edges, and it clears the entry in both versions. No sequence at the
+  ports therefore reads the entry in the half cycle in which they differ.
