@@ -3,7 +3,7 @@
 PDK_ROOT ?= /opt/pdk
 SIM_MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM := build/bench
-SIM_TESTS := workload qpsk8 mixed saturate backpressure seeds two_slots reset_core reset_reg registers restart
+SIM_TESTS := workload qpsk8 mixed saturate backpressure seeds two_slots reset_core reset_reg registers restart hold
 TEST ?= workload
 SEED ?= 1
 CORE_PERIOD_NS ?= 8.68
