@@ -20,6 +20,25 @@ export DONT_USE_CELLS
 VIEWER ?= openroad
 comma := ,
 
+# Releases
+#
+# Release 1.0's layouts are the start of every ECO and are built beside the
+# current release's, whose layouts the views judge. RELEASE picks the release
+# that `make release` rebuilds and compares with its record in runs/releases,
+# and that `make views` writes. The sign-off and the checks judge 1.1.
+RELEASE ?= 1.1
+RELEASE_PAIR_1.0 := build/antenna_pair
+RELEASE_TOP_1.0 := build/tracker_top
+RELEASE_TARGETS_1.0 := antenna_pair-final antenna_pair-abstract tracker_top-final
+RELEASE_PAIR_1.1 := build/antenna_pair/eco
+RELEASE_TOP_1.1 := build/tracker_top/eco
+RELEASE_TARGETS_1.1 := antenna_pair-eco antenna_pair-eco-abstract tracker_top-eco
+RELEASE_PAIR := $(RELEASE_PAIR_$(RELEASE))
+RELEASE_TOP := $(RELEASE_TOP_$(RELEASE))
+ifeq ($(RELEASE_PAIR),)
+$(error RELEASE=$(RELEASE) is not a release of this block: 1.0 or 1.1)
+endif
+
 -include tools/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
@@ -186,4 +205,18 @@ ci-flow: antenna_pair-check
 equivalence: $(PAIR)/placed.odb
 	$(call prove_equal,antenna_pair,$(PAIR_SOURCES),$(CELL_LIBERTY) $(PAIR_MEMORY_LIBERTY),$(PAIR)/placed.v,$(PAIR)/1_synth/stages,$(PAIR)/equivalence,core_clk)
 
+-include flow/antenna_pair/eco.mk
 -include flow/tracker_top/top.mk
+
+# Rebuild a release and compare its layouts with the record of the release
+RELEASE_RECORD = runs/releases/$(RELEASE)/layouts.sha256
+RELEASE_FILES = $(foreach level,$(RELEASE_PAIR) $(RELEASE_TOP),$(foreach kind,gds def v,$(level)/final.$(kind)))
+
+.PHONY: release release-record
+release:
+	$(MAKE) --no-print-directory $(RELEASE_TARGETS_$(RELEASE))
+	sha256sum $(RELEASE_FILES) | diff $(RELEASE_RECORD) - && echo "release $(RELEASE): layouts equal its record"
+
+release-record:
+	mkdir -p $(dir $(RELEASE_RECORD))
+	sha256sum $(RELEASE_FILES) > $(RELEASE_RECORD)

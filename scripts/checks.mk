@@ -10,9 +10,9 @@ CHECK_TOP_RUN ?= build/signoff/tracker_top
 # final views of each level
 CHECK_PAIR_NETLIST ?= $(CHECK_PAIR_RUN)/layout/final.v
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_RUN)/layout/final.v
-CHECK_PAIR_DEF ?= build/antenna_pair/final.def
-CHECK_TOP_DEF ?= build/tracker_top/final.def
-CHECK_PARTITION_LEF ?= build/antenna_pair/abstract/antenna_pair.lef
+CHECK_PAIR_DEF ?= build/antenna_pair/eco/final.def
+CHECK_TOP_DEF ?= build/tracker_top/eco/final.def
+CHECK_PARTITION_LEF ?= build/antenna_pair/eco/abstract/antenna_pair.lef
 CHECK_SLOW_SPEF := slow_1p08V_125C
 CHECK_FAST_SPEF := fast_1p32V_m40C
 CHECK_SUPPLIES := VDD VSS
@@ -70,7 +70,7 @@ check-clock-trunk:
 # The deck is derived from the kit's own antenna deck at run time, and the top
 # takes long, so this runs apart from the other checks, both levels at once.
 STRICT_ANTENNA_THREADS ?= 4
-STRICT_ANTENNA_GDS ?= antenna_pair=build/antenna_pair/final.gds tracker_top=build/tracker_top/final.gds
+STRICT_ANTENNA_GDS ?= antenna_pair=build/antenna_pair/eco/final.gds tracker_top=build/tracker_top/eco/final.gds
 
 .PHONY: check-strict-antenna
 check-strict-antenna:
@@ -108,8 +108,8 @@ checks-test:
 #
 # Every level is built and signed off before the checks run, and a level that
 # fails to build is still run, so that the table shows every miss at once.
-SIGNOFF_PAIR_TARGETS ?= antenna_pair-final antenna_pair-abstract
-SIGNOFF_TOP_TARGETS ?= tracker_top-final
+SIGNOFF_PAIR_TARGETS ?= antenna_pair-eco antenna_pair-eco-abstract
+SIGNOFF_TOP_TARGETS ?= tracker_top-eco
 SIGNOFF_FLAGS ?=
 
 signoff:

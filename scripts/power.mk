@@ -3,7 +3,7 @@
 POWER := build/power
 POWER_PAIR_RUN ?= build/signoff/antenna_pair
 POWER_TOP_RUN ?= build/signoff/tracker_top
-POWER_PARTITION_LEF ?= build/antenna_pair/abstract/antenna_pair.lef
+POWER_PARTITION_LEF ?= build/antenna_pair/eco/abstract/antenna_pair.lef
 POWER_SUPPLIES := VDD VSS
 POWER_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 POWER_LEF = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
