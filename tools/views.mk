@@ -11,11 +11,11 @@ VIEW_LIBRARY := flow/lib/design.tcl flow/lib/finish.tcl flow/lib/views.tcl tools
 
 # The Makefile names the levels after it includes this file, so their folders
 # and constraints are taken here from the command line or given alike.
-VIEW_PAIR := $(or $(PAIR),build/antenna_pair)
-VIEW_TOP := $(or $(TOP),build/tracker_top)
+VIEW_PAIR := $(or $(RELEASE_PAIR),build/antenna_pair)
+VIEW_TOP := $(or $(RELEASE_TOP),build/tracker_top)
 VIEW_PAIR_MODES := $(or $(PAIR_SDC),constraints/antenna_pair/func.sdc) $(or $(PAIR_SHIFT_SDC),constraints/antenna_pair/shift.sdc)
 VIEW_TOP_MODES := $(or $(TOP_SDC),constraints/tracker_top/func.sdc) $(or $(TOP_SHIFT_SDC),constraints/tracker_top/shift.sdc)
-VIEW_PARTITION_VIEWS := $(or $(TOP_VIEWS),$(VIEW_PAIR)/abstract)
+VIEW_PARTITION_VIEWS := $(VIEW_PAIR)/abstract
 
 .PHONY: views views-test antenna_pair-views tracker_top-views
 
