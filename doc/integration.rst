@@ -278,10 +278,18 @@ holds the last ``core_clk`` flop's data for half a period.
 =======  ==========  =============  =================================  ============
 Chain    Flops       Per partition  Top                                Output clock
 =======  ==========  =============  =================================  ============
-0 to 6   3,801 each  711            957 ``core_clk`` flops             ``core_clk``
+0 to 3   3,806 each  711            962 ``core_clk`` flops             ``core_clk``
+4 to 6   3,805 each  711            961 ``core_clk`` flops             ``core_clk``
 7        3,864       706            952 ``core_clk`` flops, the        ``reg_clk``
                                     latch, 88 ``reg_clk`` flops
 =======  ==========  =============  =================================  ============
+
+Release 1.1 adds 32 ``core_clk`` flops at the top (ADAPT_HOLD and its copy).
+Each joins chains 0 to 6 between the two flops of the top's segment where it
+adds the least wire, five in each of chains 0 to 3 and four in each of chains
+4 to 6, so that those chains stay within one flop of each other. Chain 7 keeps
+its 1.0 length, 58 to 59 flops more than the others, because its ``reg_clk``
+flops can only follow its lockup latch.
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1 and both resets inactive, and
 drive ``core_clk`` and ``reg_clk`` from one edge at 40 ns (25 MHz). A full

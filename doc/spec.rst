@@ -371,6 +371,50 @@ Samples and seeds enter on the west edge, decisions and taps leave on the east
 edge, and the register port and scan sit on the south edge. The top routes up
 to TopMetal1; TopMetal2 carries only supply.
 
+Spare cells
+-----------
+
+Release 1.1 adds islands of spare cells to the routed 1.0 layout of both
+levels, so that a later fix can be made in metal alone. They stand in free
+sites, and no cell of release 1.0 moves. Every logic cell lies within 100 um
+of an island, so the islands sit on a staggered grid over each level's logic
+area, moved off a memory, a partition or a blocked channel. Each island holds
+these cells:
+
+=================  =====  ======================================
+Cell               Count  Inputs
+=================  =====  ======================================
+sg13g2_sdfrbp_1    1      D, SCD, SCE and CLK low, RESET_B high
+sg13g2_nand2_1     1      high
+sg13g2_nor2_1      1      low
+sg13g2_inv_1       1      low
+sg13g2_a21oi_1     1      low
+sg13g2_o21ai_1     1      high
+sg13g2_mux2_1      1      low
+sg13g2_xor2_1      1      low
+sg13g2_buf_2       1      low
+sg13g2_tiehi       1
+sg13g2_tielo       2
+=================  =====  ======================================
+
+A tie drives at most eight inputs, the library's fanout limit, so an island
+has two low ties. Outputs are open, the spare flops are outside the scan
+chains, and every spare is fixed and kept from optimization. Instances are
+named ``spare_<island>_<kind>_<n>`` and their tie nets ``spare_<island>_tie_*``.
+
+=================  =======  ===========  =============  =========  =========
+Level              Islands  Grid (um)    Spares         Area       Leakage
+                                                        (um2)      (nW, typ)
+=================  =======  ===========  =============  =========  =========
+``antenna_pair``   62       142.8 x 170  744 (2.44%)    10,574     129.0
+``tracker_top``    69       160 x 160    828 (3.61%)    11,768     143.5
+=================  =======  ===========  =============  =========  =========
+
+The share counts each level's cells without fill and decap (30,458 and
+22,917). At the top the strip is too narrow for two rows of islands to reach
+every cell within 100 um, so it takes three, which is why the top's share is
+above the 2% of the partition's order.
+
 Clocking
 --------
 
@@ -448,3 +492,18 @@ behind a lockup latch, so ``scan_out[7]`` is timed on ``reg_clk``. Clock gates a
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. ``scan_mode``
 bypasses the reset synchronizers, and the tester holds both resets inactive
 in shift.
+
+The ECO of release 1.1 stitches its 32 new flops into the top's segments of
+chains 0 to 6, each between the two neighbours where it adds the least wire,
+and leaves chain 7, whose ``reg_clk`` flops must follow its latch, as it was:
+
+======  =====  =============  ===================================
+Chain   Flops  In each        In the top
+               partition
+======  =====  =============  ===================================
+0 to 3  3,806  711            962 ``core_clk``
+4 to 6  3,805  711            961 ``core_clk``
+7       3,864  706            952 ``core_clk``, the latch, 88
+                              ``reg_clk``
+======  =====  =============  ===================================
+
