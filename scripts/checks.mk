@@ -108,7 +108,7 @@ checks-test:
 #
 # Every level is built and signed off before the checks run, and a level that
 # fails to build is still run, so that the table shows every miss at once.
-SIGNOFF_PAIR_TARGETS ?= antenna_pair-eco antenna_pair-eco-abstract
+SIGNOFF_PAIR_TARGETS ?= antenna_pair-abstract antenna_pair-eco antenna_pair-eco-abstract
 SIGNOFF_TOP_TARGETS ?= tracker_top-eco
 SIGNOFF_FLAGS ?=
 
