@@ -313,12 +313,15 @@ def main():
         if not matches:
             raise SystemExit(f"eco_patch: no point matches {pattern}")
         for point in matches:
-            if point[0] == "port" or new.instances[point[0]][0] == "antenna_pair":
+            if point[0] == "port" or not SEQUENTIAL.match(new.instances[point[0]][0]):
                 raise SystemExit(f"eco_patch: point {point[0]}/{point[1]} is not a register or clock gate input")
             if point not in old_points:
                 raise SystemExit(f"eco_patch: {point[0]}/{point[1]} is new on an old cell")
             if point not in changed:
                 changed.append(point)
+    for point in new_points:
+        if point[0] not in added and point not in old_points:
+            raise SystemExit(f"eco_patch: {point[0]}/{point[1]} is new on an old cell")
     differing = sum(1 for point, net in new_points.items() if point[0] not in added and point not in changed
                     and new.signature(net) != old.signature(old_points[point]))
     print(f"eco_patch: {len(changed)} named points, {len(added)} new registers and clock gates, "

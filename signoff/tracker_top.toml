@@ -238,6 +238,7 @@ except = [
   "hold11055",
   "hold11071",
   "output8411",
+  "rebuffer5202",
   "rebuffer7012",
   "rebuffer7013",
   "rebuffer7014",

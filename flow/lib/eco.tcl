@@ -114,12 +114,14 @@ proc eco_net_distance {net x y} {
 
 # The nearest net of a signal that can take another load
 #
+# The caller connects the load at once, so a net's loads count it next time.
+#
 # A clock takes a leaf of its tree, a net that already clocks registers, so
 # that the new register sees the insertion delay of its neighbours. Other
 # signals weigh each repeater between the source and the net as a stretch of
 # wire, so that a load joins a long repair chain only near its start.
 proc eco_pick_net {leaf x y clock} {
-  global eco_added_loads eco_fanout_limit eco_level_cost
+  global eco_fanout_limit eco_level_cost
   set entries [eco_equal_nets [eco_leaf_net $leaf] 1]
   if {$clock} {
     set entries [lmap entry $entries {expr {[eco_drives_clock_pins [lindex $entry 0]] ? $entry : [continue]}}]
@@ -129,8 +131,7 @@ proc eco_pick_net {leaf x y clock} {
   set best_cost inf
   foreach entry $entries {
     lassign $entry net level
-    set added [expr {[dict exists $eco_added_loads [$net getId]] ? [dict get $eco_added_loads [$net getId]] : 0}]
-    if {[llength [eco_loads $net]] + $added >= $eco_fanout_limit} {
+    if {[llength [eco_loads $net]] >= $eco_fanout_limit} {
       continue
     }
     set cost [expr {[eco_net_distance $net $x $y] + ($clock ? 0 : $level * $eco_level_cost)}]
@@ -148,7 +149,6 @@ proc eco_pick_net {leaf x y clock} {
   if {$best eq ""} {
     error "eco: no net of [join $leaf /] can take another load"
   }
-  dict incr eco_added_loads [$best getId]
   return $best
 }
 
@@ -159,7 +159,7 @@ proc eco_pick_net {leaf x y clock} {
 # registers see about the insertion delay of their neighbours. An inverting
 # driver is never copied, since the parent carries the clock's own polarity.
 proc eco_new_clock_leaf {leaf x y} {
-  global eco_added_loads eco_fanout_limit eco_new_leaves touched
+  global eco_fanout_limit eco_new_leaves touched
   set block [ord::get_db_block]
   set best ""
   set best_key {}
@@ -173,8 +173,7 @@ proc eco_new_clock_leaf {leaf x y} {
         }
       }
     }
-    set added [expr {[dict exists $eco_added_loads [$net getId]] ? [dict get $eco_added_loads [$net getId]] : 0}]
-    if {[llength [eco_loads $net]] + $added >= $eco_fanout_limit} {
+    if {[llength [eco_loads $net]] >= $eco_fanout_limit} {
       continue
     }
     set key [list [expr {-$level}] [eco_net_distance $net $x $y]]
@@ -197,7 +196,6 @@ proc eco_new_clock_leaf {leaf x y} {
   [$buffer getFirstOutput] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  dict incr eco_added_loads [$best getId]
   lappend touched $best
   lappend eco_new_leaves $name [$best getName]
   return $net
@@ -340,8 +338,8 @@ proc eco_chain_links {scan_out_port chain} {
   return $links
 }
 
-# Put a flop into a chain between two flops, where it adds the least wire
-proc eco_insert_in_chain {flop links} {
+# The link of a chain where a flop adds the least wire, and that wire
+proc eco_best_link {flop links} {
   lassign [eco_center $flop] x y
   set best ""
   set best_cost inf
@@ -355,6 +353,12 @@ proc eco_insert_in_chain {flop links} {
       set best_cost $cost
     }
   }
+  return [list $best $best_cost]
+}
+
+# Put a flop into a chain between two flops, where it adds the least wire
+proc eco_insert_in_chain {flop links} {
+  lassign [eco_best_link $flop $links] best best_cost
   lassign $best before after
   set scan_in [$after findITerm SCD]
   set net [$scan_in getNet]

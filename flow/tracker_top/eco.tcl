@@ -143,7 +143,6 @@ legalize_new_cells [lsort $new_cells]
 # Connect the new cells
 set eco_fanout_limit 8
 set eco_level_cost 150000
-set eco_added_loads [dict create]
 set eco_new_leaves {}
 set touched {}
 proc connect_reference {iterm reference clock} {
@@ -194,24 +193,38 @@ puts $channel [join [lsort $removed] \n]
 close $channel
 puts "eco: [llength $new_cells] cells added, [llength $removed] cells without loads removed"
 
-# Scan: the new flops join the shortest of chains 0 to 6
+# Scan: the new flops join chains 0 to 6 where they add the least wire
+#
+# Chains 0 to 6 are equally long, and none takes more than one flop over its
+# share of the new flops rounded up, so that they stay within a few flops of
+# each other while no flop is sent across the die to a chain that passes far
+# from it. Chain 7 ends with the register clock's flops behind its latch, and
+# as the longest chain it sets the shift length on its own.
 set chains {}
 for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
   lappend chains $chain [eco_chain_links $scan_out $chain]
 }
+set scan_flops [lmap entry $eco_registers {
+  expr {[is_scan_flop [eco_find_inst [lindex $entry 0]]] ? [lindex $entry 0] : [continue]}
+}]
+set share [expr {int(ceil([llength $scan_flops] / double([dict size $chains]))) + 1}]
 set joined [dict create]
 set channel [open $folder/reports/scan.txt w]
-foreach entry $eco_registers {
-  lassign $entry name master
+foreach name $scan_flops {
   set inst [eco_find_inst $name]
-  if {![is_scan_flop $inst]} {
-    continue
-  }
-  lassign [eco_center $inst] x y
   connect_reference [$inst findITerm SCE] [list port $scan_enable] 0
-  set chain [lindex [lsort -integer -index 1 [lmap {index links} $chains {
-    list $index [expr {[dict exists $joined $index] ? [dict get $joined $index] : 0}]
-  }]] 0 0]
+  set best ""
+  dict for {index links} $chains {
+    if {[dict exists $joined $index] && [dict get $joined $index] >= $share} {
+      continue
+    }
+    set cost [lindex [eco_best_link $inst $links] 1]
+    if {$best eq "" || $cost < $best_cost} {
+      set chain $index
+      set best_cost $cost
+      set best $index
+    }
+  }
   set links [dict get $chains $chain]
   lassign [eco_insert_in_chain $inst $links] link cost
   set position [lsearch -exact $links $link]
