@@ -102,7 +102,8 @@ checks-test:
 	python3 -B -m pytest -q -p no:cacheprovider tests/test_ir_levels.py tests/test_electromigration.py \
 	  tests/test_clock_trunk.py tests/test_flat_timing.py tests/test_scan_shift.py tests/test_reset_unknown.py \
 	  tests/test_signoff_summary.py tests/test_strict_antenna.py \
-	  tests/test_power_reports.py tests/test_views.py tests/test_liberty_compare.py
+	  tests/test_power_reports.py tests/test_views.py tests/test_liberty_compare.py \
+	  tests/test_eco_patch.py tests/test_frozen_except.py
 
 # Whole sign-off, partition first
 #
