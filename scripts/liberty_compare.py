@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition timing view against the routed partition's own port timing."""
+"""Timing view of a level against the routed level's own port timing."""
 
 import argparse
 import bisect
@@ -203,36 +203,51 @@ class View:
 
 
 def read_figures(path):
-    """Conditions and {(port, kind): ns} of one corner's layout timing."""
+    """Clocks {name: period}, conditions and {(port, kind): (clock, ns)} of one corner's layout timing.
+
+    The line of conditions names each clock with its period. With one clock a
+    figure's line holds port, kind and time, and with more it ends with the clock.
+    """
     if not Path(path).is_file():
         raise CompareError(f"{path} is missing")
     lines = Path(path).read_text().splitlines()
     if not lines or not lines[0].startswith("# "):
         raise CompareError(f"{path} has no line of conditions")
     words = lines[0][2:].split()
-    header = dict(zip(words[0::2], words[1::2]))
+    clocks, header = {}, {}
     try:
-        conditions = {key: float(header[key]) for key in ("period", "data_slew", "clock_slew", "load")}
-        clock = header["clock"]
-    except (KeyError, ValueError):
+        for key, value in zip(words[0::2], words[1::2]):
+            if key == "clock":
+                clock = value
+                clocks[clock] = None
+            elif key == "period":
+                clocks[clock] = float(value)
+            else:
+                header[key] = value
+        conditions = {key: float(header[key]) for key in ("data_slew", "clock_slew", "load")}
+    except (KeyError, NameError, ValueError):
         raise CompareError(f"{path}: unreadable conditions: {lines[0]}")
+    if not clocks or None in clocks.values():
+        raise CompareError(f"{path}: unreadable conditions: {lines[0]}")
+    fields = 3 if len(clocks) == 1 else 4
     figures = {}
     for number, line in enumerate(lines[1:], 2):
         words = line.split("\t")
-        if len(words) != 3 or words[1] not in KINDS:
+        if len(words) != fields or words[1] not in KINDS or (fields == 4 and words[3] not in clocks):
             raise CompareError(f"{path}:{number}: unreadable line: {line}")
-        figures[(words[0], words[1])] = float(words[2])
+        clock = words[3] if fields == 4 else next(iter(clocks))
+        figures[(words[0], words[1])] = (clock, float(words[2]))
     if not figures:
         raise CompareError(f"{path} times no port")
-    return clock, conditions, figures
+    return clocks, conditions, figures
 
 
 def compare(corner, view_path, figures_path, cell, limit, allowed_missing):
-    """Rows of (corner, kind, port, view, layout, difference) and the faults of one corner."""
-    clock, conditions, figures = read_figures(figures_path)
+    """Clocks, conditions, rows of (corner, kind, port, clock, view, layout, difference), faults and notes of one corner."""
+    clocks, conditions, figures = read_figures(figures_path)
     view = View(view_path, cell)
     rows, faults, notes = [], [], []
-    for (port, kind), layout in sorted(figures.items()):
+    for (port, kind), (clock, layout) in sorted(figures.items()):
         if port not in view.pins:
             faults.append(f"{corner}: {port} has no pin in {view_path}")
             continue
@@ -241,17 +256,19 @@ def compare(corner, view_path, figures_path, cell, limit, allowed_missing):
             if f"{port}:{kind}" in allowed_missing:
                 notes.append(f"{corner}: {port} has no {kind} arc, as expected")
             else:
-                faults.append(f"{corner}: {port} has no {kind} arc in {view_path}")
+                faults.append(f"{corner}: {port} has no {kind} arc against {clock} in {view_path}")
             continue
         difference = value - layout
-        rows.append((corner, kind, port, value, layout, difference))
+        rows.append((corner, kind, port, clock, value, layout, difference))
         if abs(difference) > limit:
             faults.append(f"{corner}: {port} {kind} differs by {difference * 1000:+.1f} ps")
-    for port in sorted(view.pins):
+    for port in sorted(set(view.pins) - set(clocks)):
         for kind in KINDS:
-            if (port, kind) not in figures and port != clock and view.figure(port, kind, clock, conditions) is not None:
-                faults.append(f"{corner}: {port} has a {kind} arc that the layout does not time")
-    return conditions, rows, faults, notes
+            for clock in clocks:
+                timed = figures.get((port, kind), (None,))[0] == clock
+                if not timed and view.figure(port, kind, clock, conditions) is not None:
+                    faults.append(f"{corner}: {port} has a {kind} arc that the layout does not time against {clock}")
+    return clocks, conditions, rows, faults, notes
 
 
 def main():
@@ -270,22 +287,25 @@ def main():
     for name, liberty, figures in arguments.corner:
         print(f"liberty compare: {name} corner, {liberty} against {figures}")
         try:
-            conditions, rows, corner_faults, notes = compare(name, liberty, figures, arguments.cell,
-                                                             arguments.limit_ns, set(arguments.no_arc))
+            clocks, conditions, rows, corner_faults, notes = compare(name, liberty, figures, arguments.cell,
+                                                                     arguments.limit_ns, set(arguments.no_arc))
         except CompareError as error:
             print(f"liberty compare: ERROR {error}")
             faults.append(str(error))
             continue
         faults += corner_faults
+        several = len(clocks) > 1
         lines.append(f"{name}: data slew {conditions['data_slew']:.3f} ns, clock slew {conditions['clock_slew']:.3f} ns, "
                      f"load {conditions['load']:.3f} pF")
         lines += notes
         if rows:
-            worst = max(rows, key=lambda row: abs(row[5]))
-            summary.append(f"{name:<8}{worst[5] * 1000:+8.1f}  {worst[2]} {worst[1]}")
-            lines.append(f"{'corner':<8}{'kind':<14}{'port':<24}{'view ns':>10}{'layout ns':>11}{'diff ps':>9}")
-            for corner, kind, port, value, layout, difference in rows:
-                lines.append(f"{corner:<8}{kind:<14}{port:<24}{value:10.4f}{layout:11.4f}{difference * 1000:9.1f}")
+            worst = max(rows, key=lambda row: abs(row[6]))
+            summary.append(f"{name:<8}{worst[6] * 1000:+8.1f}  {worst[2]} {worst[1]}" + (f" ({worst[3]})" if several else ""))
+            clock_head = f"{'clock':<10}" if several else ""
+            lines.append(f"{'corner':<8}{'kind':<14}{'port':<24}{clock_head}{'view ns':>10}{'layout ns':>11}{'diff ps':>9}")
+            for corner, kind, port, clock, value, layout, difference in rows:
+                clock_column = f"{clock:<10}" if several else ""
+                lines.append(f"{corner:<8}{kind:<14}{port:<24}{clock_column}{value:10.4f}{layout:11.4f}{difference * 1000:9.1f}")
         lines.append("")
 
     head = [f"largest difference of each corner, limit {arguments.limit_ns * 1000:.0f} ps", "",

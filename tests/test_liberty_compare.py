@@ -107,19 +107,38 @@ FIGURES = {
 }
 
 
-def write_figures(path, figures=FIGURES):
-    lines = ["# clock clk period 8.68 data_slew 0.3 clock_slew 0.2 load 0.02"]
-    lines += [f"{port}\t{kind}\t{value:.4f}" for (port, kind), value in sorted(figures.items())]
+# The same block with a second clock, reg_clk, that launches ready
+REG_CLK_PIN = """    pin("reg_clk") {
+      direction : input;
+      clock : true;
+      capacitance : 0.0700;
+    }
+"""
+TWO_CLOCK_VIEW = VIEW.replace('    pin("ready") {', REG_CLK_PIN + '    pin("ready") {').replace(
+    'related_pin : "clk";\n        timing_type : rising_edge;', 'related_pin : "reg_clk";\n        timing_type : rising_edge;')
+TWO_CLOCKS = {"data_in[0]": "clk", "ready": "reg_clk"}
+
+
+def write_figures(path, figures=FIGURES, clocks=None):
+    """Port figures as the layout writes them, with a clock column when ports are given clocks."""
+    if clocks is None:
+        lines = ["# clock clk period 8.68 data_slew 0.3 clock_slew 0.2 load 0.02"]
+        lines += [f"{port}\t{kind}\t{value:.4f}" for (port, kind), value in sorted(figures.items())]
+    else:
+        lines = ["# clock clk period 8.68 clock reg_clk period 32.55 data_slew 0.3 clock_slew 0.2 load 0.02"]
+        lines += [f"{port}\t{kind}\t{value:.4f}" + (f"\t{clocks[port]}" if port in clocks else "")
+                  for (port, kind), value in sorted(figures.items())]
     path.write_text("\n".join(lines) + "\n")
     return path
 
 
-def compare(tmp_path, figures=FIGURES, view=VIEW, options=()):
+def compare(tmp_path, figures=FIGURES, view=VIEW, options=(), clocks=None):
     liberty = tmp_path / "block_slow.lib"
     liberty.write_text(view)
     report = tmp_path / "liberty_check.txt"
+    figures_path = write_figures(tmp_path / "ports_slow.txt", figures, clocks)
     completed = subprocess.run([sys.executable, str(SCRIPT), "--cell", "block",
-                                "--corner", "slow", str(liberty), str(write_figures(tmp_path / "ports_slow.txt", figures)),
+                                "--corner", "slow", str(liberty), str(figures_path),
                                 *options, "--report", str(report)], capture_output=True, text=True)
     print(completed.stdout, completed.stderr)
     return completed, report.read_text()
@@ -180,3 +199,26 @@ def test_missing_pin_fails(tmp_path):
     completed, report = compare(tmp_path, figures)
     assert completed.returncode == 1
     assert "data_in[1] has no pin" in report
+
+
+def test_two_clocks_pass(tmp_path):
+    assert TWO_CLOCK_VIEW.count('related_pin : "reg_clk"') == 2
+    completed, report = compare(tmp_path, view=TWO_CLOCK_VIEW, clocks=TWO_CLOCKS)
+    assert completed.returncode == 0
+    assert re.search(r"^slow\s+output_late\s+ready\s+reg_clk\s+2\.2000\s+2\.2000\s+0\.0$", report, re.M)
+    assert re.search(r"^slow\s+setup\s+data_in\[0\]\s+clk\s", report, re.M)
+    assert re.search(r"^PASS$", report, re.M)
+
+
+def test_port_timed_on_the_wrong_clock_fails(tmp_path):
+    completed, report = compare(tmp_path, view=TWO_CLOCK_VIEW, clocks={"data_in[0]": "clk", "ready": "clk"})
+    assert completed.returncode == 1
+    assert "slow: ready has no output_late arc against clk" in report
+    assert "slow: ready has a output_late arc that the layout does not time against reg_clk" in report
+    assert re.search(r"^FAIL$", report, re.M)
+
+
+def test_line_without_its_clock_fails(tmp_path):
+    completed, report = compare(tmp_path, view=TWO_CLOCK_VIEW, clocks={"ready": "reg_clk"})
+    assert completed.returncode == 1
+    assert "unreadable line: data_in[0]" in report

@@ -24,21 +24,39 @@ proc time_layout {} {
   extract_for_timing
 }
 
-# Read constraints without some of their commands
+# Read constraints with some of their commands replaced
 #
-# The commands named are made to do nothing for the length of the read.
-proc read_constraints_without {sdc commands} {
-  foreach command $commands {
+# Each command named in the dictionary runs the body given for it, with the
+# command's words in args, for the length of the read.
+proc read_constraints_replacing {sdc replacements} {
+  dict for {command body} $replacements {
     rename ::$command ::views_$command
-    proc ::$command {args} {}
+    proc ::$command {args} $body
   }
   set status [catch {read_constraints $sdc} message]
-  foreach command $commands {
+  dict for {command body} $replacements {
     rename ::$command {}
     rename ::views_$command ::$command
   }
   if {$status} {
     error $message
+  }
+}
+
+# Read constraints without some of their commands
+proc read_constraints_without {sdc commands} {
+  read_constraints_replacing $sdc [concat {*}[lmap command $commands {list $command {}}]]
+}
+
+# Note the clock of the ports that a delay command names
+proc note_port_clock {words} {
+  set at [lsearch -exact $words -clock]
+  if {$at < 0} {
+    return
+  }
+  set clock [lindex $words $at+1]
+  foreach port [lindex $words end] {
+    dict lappend ::port_clocks [get_full_name $port] $clock
   }
 }
 
@@ -57,69 +75,97 @@ proc write_level_liberty {file design corner sdc} {
 
 # Write the port timing that a timing view must reproduce
 #
-# Every port is timed from or to the clock's edge at the clock port, with no
-# uncertainty, at one data slew, clock slew and load. An input's setup is then
-# the period less its setup slack and its hold the negative of its hold slack.
-# An output's late clock to output is the period less its setup slack and its
-# early one its hold slack.
+# Every port is timed from or to the edge of its own clock at the clock port,
+# with no uncertainty, at one data slew, clock slew and load. A port's clock is
+# the one that its delays in the constraints name, and the port is left out if
+# they name none. An input's setup is then the period less its setup slack and
+# its hold the negative of its hold slack. An output's late clock to output is
+# the period less its setup slack and its early one its hold slack. With more
+# than one clock, each line ends with the port's clock.
 #
 # The view's checks hold the level's derates and its output arcs none, because
 # the level above derates the view's cell arcs but not its checks. Inputs are
 # therefore timed with the derates and outputs without them.
 #
-# The reset's bound is left out with the other port constraints. The view
-# cannot hold -ignore_clock_latency and gives the reset a plain recovery arc
+# The resets' bounds are left out with the other port constraints. The view
+# cannot hold -ignore_clock_latency and gives a reset a plain recovery arc
 # behind the clock tree.
-proc write_port_figures {file sdc clock data_slew clock_slew load} {
+proc write_port_figures {file sdc clocks data_slew clock_slew load} {
   time_layout
-  read_constraints_without $sdc {set_driving_cell set_input_delay set_output_delay set_load set_max_delay}
-  set clock_port [get_ports $clock]
-  set period [get_property [get_clocks $clock] period]
-  set_clock_uncertainty 0 [get_clocks $clock]
+  set ::port_clocks {}
+  read_constraints_replacing $sdc {
+    set_driving_cell {}
+    set_load {}
+    set_max_delay {}
+    set_input_delay {note_port_clock $args}
+    set_output_delay {note_port_clock $args}
+  }
   set_input_transition $data_slew [all_inputs]
-  set_input_transition $clock_slew $clock_port
+  set clock_ports {}
+  set header {}
+  foreach clock $clocks {
+    set period($clock) [get_property [get_clocks $clock] period]
+    set_clock_uncertainty 0 [get_clocks $clock]
+    set_input_transition $clock_slew [get_ports $clock]
+    lappend clock_ports [get_full_name [get_ports $clock]]
+    lappend header clock $clock period $period($clock)
+  }
   set_load $load [all_outputs]
+
+  # delay every port on its own clock
   set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ne [get_full_name $clock_port]} {
-      set_input_delay 0 -clock $clock $port
-      dict set inputs [get_full_name $port] $port
+  set outputs {}
+  foreach {kind ports command} [list inputs [all_inputs] set_input_delay outputs [all_outputs] set_output_delay] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      if {$name in $clock_ports || ![dict exists $::port_clocks $name]} {
+        continue
+      }
+      set clock [lsort -unique [dict get $::port_clocks $name]]
+      if {[llength $clock] > 1} {
+        error "$name is delayed on more than one clock: $clock"
+      }
+      if {$clock ni $clocks} {
+        error "$name is delayed on $clock, which is not among the clocks $clocks"
+      }
+      $command 0 -clock $clock $port
+      dict set $kind $name [list $port $clock]
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    set_output_delay 0 -clock $clock $port
-    dict set outputs [get_full_name $port] $port
-  }
+  set several [expr {[llength $clocks] > 1}]
 
   # time the inputs
   set lines {}
-  dict for {name port} $inputs {
+  dict for {name entry} $inputs {
+    lassign $entry port clock
+    set tail [expr {$several ? "\t$clock" : ""}]
     set late [get_property $port slack_max]
     set early [get_property $port slack_min]
     if {$late ne "INF"} {
-      lappend lines [format "%s\tsetup\t%.4f" $name [expr {$period - $late}]]
+      lappend lines [format "%s\tsetup\t%.4f%s" $name [expr {$period($clock) - $late}] $tail]
     }
     if {$early ne "INF"} {
-      lappend lines [format "%s\thold\t%.4f" $name [expr {-$early}]]
+      lappend lines [format "%s\thold\t%.4f%s" $name [expr {-$early}] $tail]
     }
   }
 
   # time the outputs without derates
   unset_timing_derate
-  dict for {name port} $outputs {
+  dict for {name entry} $outputs {
+    lassign $entry port clock
+    set tail [expr {$several ? "\t$clock" : ""}]
     set late [get_property $port slack_max]
     set early [get_property $port slack_min]
     if {$late ne "INF"} {
-      lappend lines [format "%s\toutput_late\t%.4f" $name [expr {$period - $late}]]
+      lappend lines [format "%s\toutput_late\t%.4f%s" $name [expr {$period($clock) - $late}] $tail]
     }
     if {$early ne "INF"} {
-      lappend lines [format "%s\toutput_early\t%.4f" $name $early]
+      lappend lines [format "%s\toutput_early\t%.4f%s" $name $early $tail]
     }
   }
 
   set channel [open $file w]
-  puts $channel "# clock $clock period $period data_slew $data_slew clock_slew $clock_slew load $load"
+  puts $channel "# $header data_slew $data_slew clock_slew $clock_slew load $load"
   puts $channel [join [lsort $lines] \n]
   close $channel
 }

@@ -23,6 +23,18 @@ switch $::env(VIEW_KIND) {
     read_level $database $corner
     write_level_liberty $folder/${design}_$corner.lib $design $corner $::env(FLOW_SDC)
   }
+  ports {
+    # Time the ports as the chip drives and loads them
+    #
+    # The slews are those of sg13g2_buf_4, the driver that the block is signed
+    # off with, at the slow corner: the median over the data inputs, and the
+    # slew into the clock pins (0.230 ns at core_clk, 0.237 ns at reg_clk). The
+    # load is the sign-off's 10 fF. Each port is timed on the clock that its
+    # delays name, so the register port and scan_out[7] are timed on reg_clk.
+    set corner $::env(FLOW_CORNER)
+    read_level $database $corner
+    write_port_figures $work/ports_$corner.txt $::env(FLOW_SDC) [list $core_clock $register_clock] 0.040 0.23 0.010
+  }
   lef {
     # write the abstract, every layer closed
     read_level $database slow
