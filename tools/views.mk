@@ -132,23 +132,32 @@ $(eval $(call level_views,antenna_pair,$(VIEW_PAIR),$(word 1,$(VIEW_PAIR_MODES))
 
 $(eval $(call level_views,tracker_top,$(VIEW_TOP),$(word 1,$(VIEW_TOP_MODES)),$(word 2,$(VIEW_TOP_MODES)),\
   flow/tracker_top/setup.tcl flow/tracker_top/views.tcl,$(foreach corner,$(VIEW_CORNERS),$(VIEW_PARTITION_VIEWS)/antenna_pair_$(corner).lib),\
-  FLOW_VIEWS=$(VIEW_PARTITION_VIEWS),--supply VDD:POWER:TopMetal2:5 --supply VSS:GROUND:TopMetal2:5))
+  FLOW_VIEWS=$(VIEW_PARTITION_VIEWS),--supply VDD:POWER:TopMetal2:5 --supply VSS:GROUND:TopMetal2:5,\
+  $(VIEWS)/tracker_top/liberty_check.txt))
 
-# Partition view against the routed partition's own port timing
-$(VIEW_WORK)/antenna_pair/ports.stamp: FORCE
-	$(call stamp,$(VIEW_PAIR)/final.odb $(antenna_pair_VIEW_SDC_func) flow/antenna_pair/setup.tcl flow/antenna_pair/views.tcl $(VIEW_LIBRARY),$(VIEW_TOOL_VERSION))
+# Timing views against the routed level's own port timing
+#   $(1) level, $(2) its build folder, $(3) its scripts, $(4) Liberty of the partitions it holds
+define level_port_check
+$(VIEW_WORK)/$(1)/ports.stamp: FORCE
+	$$(call stamp,$(2)/final.odb $($(1)_VIEW_SDC_func) $(3) $(4) $(VIEW_LIBRARY),$$(VIEW_TOOL_VERSION))
 
-$(VIEW_WORK)/antenna_pair/ports_%.txt: $(VIEW_WORK)/antenna_pair/ports.stamp
-	$(call layout,flow/antenna_pair/views.tcl,$(VIEW_WORK)/antenna_pair/logs/ports_$*.log,VIEW_KIND=ports FLOW_CORNER=$* FLOW_SDC=$(antenna_pair_VIEW_SDC_func) $(antenna_pair_VIEW_SETTINGS))
+$(VIEW_WORK)/$(1)/ports_%.txt: $(VIEW_WORK)/$(1)/ports.stamp
+	$$(call layout,flow/$(1)/views.tcl,$(VIEW_WORK)/$(1)/logs/ports_$$*.log,VIEW_KIND=ports FLOW_CORNER=$$* FLOW_SDC=$($(1)_VIEW_SDC_func) $($(1)_VIEW_SETTINGS))
 
-$(VIEW_WORK)/antenna_pair/liberty_check.stamp: FORCE $(foreach corner,$(VIEW_CORNERS),\
-  $(VIEWS)/antenna_pair/antenna_pair_$(corner).lib $(VIEW_WORK)/antenna_pair/ports_$(corner).txt)
-	$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/antenna_pair/antenna_pair_$(corner).lib \
-	  $(VIEW_WORK)/antenna_pair/ports_$(corner).txt) scripts/liberty_compare.py,)
+$(VIEW_WORK)/$(1)/liberty_check.stamp: FORCE $(foreach corner,$(VIEW_CORNERS),\
+  $(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEW_WORK)/$(1)/ports_$(corner).txt)
+	$$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib \
+	  $(VIEW_WORK)/$(1)/ports_$(corner).txt) scripts/liberty_compare.py,)
 
-$(VIEWS)/antenna_pair/liberty_check.txt: $(VIEW_WORK)/antenna_pair/liberty_check.stamp
-	python3 -B scripts/liberty_compare.py --cell antenna_pair $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
-	  $(VIEWS)/antenna_pair/antenna_pair_$(corner).lib $(VIEW_WORK)/antenna_pair/ports_$(corner).txt) --report $@
+$(VIEWS)/$(1)/liberty_check.txt: $(VIEW_WORK)/$(1)/liberty_check.stamp
+	python3 -B scripts/liberty_compare.py --cell $(1) $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
+	  $(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEW_WORK)/$(1)/ports_$(corner).txt) --report $$@
+endef
+
+$(eval $(call level_port_check,antenna_pair,$(VIEW_PAIR),flow/antenna_pair/setup.tcl flow/antenna_pair/views.tcl,))
+
+$(eval $(call level_port_check,tracker_top,$(VIEW_TOP),flow/tracker_top/setup.tcl flow/tracker_top/views.tcl,\
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_PARTITION_VIEWS)/antenna_pair_$(corner).lib)))
 
 # Tests of the view checks
 views-test:
