@@ -36,8 +36,8 @@ File                    Content
 ``lef_check.txt``       the abstract checked against the netlist and the
                         layout
 ``sdc_check.txt``       each mode's constraints read back and timed again
-``liberty_check.txt``   partition only, the timing views against the routed
-                        partition's own port timing
+``liberty_check.txt``   the timing views against the routed level's own port
+                        timing
 ``manifest.tsv``        every file with its size, SHA-256, commit and tree
                         state
 ======================  =======================================================
@@ -278,18 +278,21 @@ holds the last ``core_clk`` flop's data for half a period.
 =======  ==========  =============  =================================  ============
 Chain    Flops       Per partition  Top                                Output clock
 =======  ==========  =============  =================================  ============
-0 to 3   3,806 each  711            962 ``core_clk`` flops             ``core_clk``
-4 to 6   3,805 each  711            961 ``core_clk`` flops             ``core_clk``
+0 to 2   3,807 each  711            963 ``core_clk`` flops             ``core_clk``
+3        3,801       711            957 ``core_clk`` flops             ``core_clk``
+4, 5     3,807 each  711            963 ``core_clk`` flops             ``core_clk``
+6        3,803       711            959 ``core_clk`` flops             ``core_clk``
 7        3,864       706            952 ``core_clk`` flops, the        ``reg_clk``
                                     latch, 88 ``reg_clk`` flops
 =======  ==========  =============  =================================  ============
 
 Release 1.1 adds 32 ``core_clk`` flops at the top (ADAPT_HOLD and its copy).
-Each joins chains 0 to 6 between the two flops of the top's segment where it
-adds the least wire, five in each of chains 0 to 3 and four in each of chains
-4 to 6, so that those chains stay within one flop of each other. Chain 7 keeps
-its 1.0 length, 58 to 59 flops more than the others, because its ``reg_clk``
-flops can only follow its lockup latch.
+Each joins one of chains 0 to 6 between the two flops of the top's segment
+where it adds the least wire, at most six to a chain, so that those chains
+stay within six flops of each other and no flop is sent across the die.
+Chain 3 passes far from the register block and takes none. Chain 7 keeps its
+1.0 length, because its ``reg_clk`` flops can only follow its lockup latch,
+and as the longest chain it alone sets the shift length.
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1 and both resets inactive, and
 drive ``core_clk`` and ``reg_clk`` from one edge at 40 ns (25 MHz). A full
@@ -318,19 +321,31 @@ The timing views hold one corner each, written in a session with only that
 corner loaded, from the functional constraints without their driving cells, so
 your own drivers are counted once. They time the functional mode alone, in
 which ``scan_en`` and ``scan_mode`` are held at 0 and have no arcs. Time the shift
-mode flat from the netlists, the parasitics and the shift constraints. Only
-the partition's timing views are compared with the layout's own port timing
-(``liberty_check.txt``), at the median slews and loads of the partition's pins
-in the routed top, against a limit of 50 ps. On the release build (run S5)
-the largest differences are:
+mode flat from the netlists, the parasitics and the shift constraints.
 
-======  ================  ====================================
-Corner  Difference        Port
-======  ================  ====================================
-slow    -1.1 ps           ``tap_data[7]``, early clock to output
-typ     -1.6 ps           ``tap_data[7]``, early clock to output
-fast    -1.2 ps           ``tap_data[7]``, early clock to output
-======  ================  ====================================
+Each level's timing views are compared with the layout's own port timing
+(``liberty_check.txt``), against a limit of 50 ps. The partition is timed at
+the median slews and loads of its pins in the routed top. The top is timed as
+you would drive it, each port on the clock that its constraints name: the
+slews that ``sg13g2_buf_4`` gives at the slow corner (0.040 ns at the median
+data input, 0.23 ns at the clock pins) and 10 fF of load. On the release 1.1
+build the largest differences are:
+
+======  ===========================  ========================================
+Corner  ``antenna_pair``             ``tracker_top``
+======  ===========================  ========================================
+slow    -1.1 ps, ``tap_data[7]``,    -5.3 ps, ``reg_rst_n`` recovery against
+        early clock to output        ``reg_clk``
+typ     -1.6 ps, ``tap_data[7]``,    -4.8 ps, ``reg_rst_n`` recovery
+        early clock to output
+fast    -1.2 ps, ``status_done``,    -5.2 ps, ``reg_rst_n`` recovery
+        early clock to output
+======  ===========================  ========================================
+
+The top's setup checks in the view are slightly optimistic at its south-edge
+ports, whose wires inside the block are long. At the 0.3 ns slew that a
+``sg13g2_buf_4`` gives at the register port, the difference reaches -22 ps
+(``cfg_wdata[3]``), still within the limit.
 
 ``NAME.v`` is for simulation and timing and ``NAME_lvs.v`` for LVS. Both
 instantiate ``antenna_pair`` as ``u_pair0`` to ``u_pair3``, whose netlists are
@@ -360,5 +375,4 @@ The block is signed off as the README states, with these exceptions:
   SRAM macros, which are read as abstracts
 - scan capture, since only the functional and shift modes are timed, and the
   switching of ``scan_en``, which is a constant in both
-- a comparison of the top's timing views with its layout
 - every item that the README lists under Open

@@ -494,15 +494,18 @@ bypasses the reset synchronizers, and the tester holds both resets inactive
 in shift.
 
 The ECO of release 1.1 stitches its 32 new flops into the top's segments of
-chains 0 to 6, each between the two neighbours where it adds the least wire,
-and leaves chain 7, whose ``reg_clk`` flops must follow its latch, as it was:
+chains 0 to 6, each between the two neighbours where it adds the least wire
+and at most six to a chain, and leaves chain 7, whose ``reg_clk`` flops must
+follow its latch, as it was:
 
 ======  =====  =============  ===================================
 Chain   Flops  In each        In the top
                partition
 ======  =====  =============  ===================================
-0 to 3  3,806  711            962 ``core_clk``
-4 to 6  3,805  711            961 ``core_clk``
+0 to 2  3,807  711            963 ``core_clk``
+3       3,801  711            957 ``core_clk``
+4, 5    3,807  711            963 ``core_clk``
+6       3,803  711            959 ``core_clk``
 7       3,864  706            952 ``core_clk``, the latch, 88
                               ``reg_clk``
 ======  =====  =============  ===================================
