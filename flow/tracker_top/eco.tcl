@@ -43,7 +43,11 @@ source $folder/patch.tcl
 
 global_route -start_incremental
 
-# create the new cells
+# Create the new cells
+#
+# A name takes its brackets escaped, as the names that the netlist reader
+# gave the layout's own cells, so that the written netlist and parasitics
+# name each cell alike.
 set start_places [dict create]
 foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [$inst getLocation]
@@ -51,7 +55,7 @@ foreach inst [$block getInsts] {
 set new_cells {}
 foreach entry [concat $eco_registers $eco_cells] {
   lassign $entry name master
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "eco: cannot create $name ($master)"
   }
@@ -109,6 +113,7 @@ set places [eco_initial_places $new_cells $anchors $links]
 # Place the new cells in free sites, the layout's cells locked
 proc legalize_new_cells {names} {
   set block [ord::get_db_block]
+  set names [lsort [lmap name $names {string map {[ \\[ ] \\]} $name}]]
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $names [$inst getName]] < 0} {
@@ -281,7 +286,7 @@ legalize_new_cells [lsort $new_cells]
 foreach entry $eco_cells {
   lassign $entry name master
   if {[string match sg13g2_tie* $master]} {
-    set_dont_touch [get_cells [string map {[ \\[ ] \\]} $name]]
+    [eco_find_inst $name] setDoNotTouch 1
   }
 }
 
