@@ -35,3 +35,12 @@ $(PAIR_ECO)/abstract/antenna_pair.lef: $(PAIR_ECO)/abstract.stamp
 	for corner in $(PAIR_CORNERS); do \
 	  $(call layout,flow/antenna_pair/abstract.tcl,$(PAIR_ECO)/logs/abstract_$$corner.log,FLOW_CORNER=$$corner); \
 	done
+
+# picture of the routed partition after the ECO
+.PHONY: antenna_pair-eco-picture
+antenna_pair-eco-picture: $(PAIR_ECO)/routed.png
+
+$(PAIR_ECO)/routed.png: $(PAIR_ECO)/final.gds flow/lib/picture.tcl
+	PICTURE_DEF=$(PAIR_ECO)/final.def PICTURE_LEFS="$(PAIR_MEMORY_LEF)" PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=640 \
+	PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -gui -exit flow/lib/picture.tcl > $(PAIR_ECO)/logs/routed_picture.log 2>&1
+	test -s $@

@@ -29,8 +29,12 @@ foreach pattern [expr {[info exists ::env(PICTURE_GROUPS)] ? $::env(PICTURE_GROU
   incr group
 }
 
+# show the die, or the area in microns that the environment names
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set micron [$block getDbUnitsPerMicron]
-save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $micron}}] \
-  -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $micron}}]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -166,3 +166,13 @@ $(TOP_ECO)/routed.png: $(TOP_ECO)/final.gds flow/lib/picture.tcl
 tracker_top-frozen-list: $(TOP_ECO)/final.gds
 	python3 scripts/frozen_except.py --config signoff/tracker_top.toml \
 	  --names $(TOP_ECO)/reports/removed.txt $(TOP_ECO)/reports/moved.txt
+
+# picture of the top's strip after the ECO: the patch, its new registers and the spares in colour
+.PHONY: tracker_top-eco-cells-picture
+tracker_top-eco-cells-picture: $(TOP_ECO)/eco_cells.png
+
+$(TOP_ECO)/eco_cells.png: $(TOP_ECO)/final.gds flow/lib/picture.tcl
+	PICTURE_DEF=$(TOP_ECO)/final.def PICTURE_LEFS="$(TOP_ECO_VIEWS)/antenna_pair.lef" PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1600 \
+	PICTURE_GROUPS="eco_* u_register_block.*adapt_hold* u_register_block.u_revision* spare_*" PICTURE_AREA="0 1000 3574.08 1381.4" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -gui -exit flow/lib/picture.tcl > $(TOP_ECO)/logs/eco_cells_picture.log 2>&1
+	test -s $@
