@@ -317,8 +317,8 @@ Size
 Level                  Planned      Synthesized  Memories
 =====================  ===========  ===========  =========================
 ``antenna_pair`` (x4)  24,000       23,818       4
-``tracker_top`` own    13,000       14,130       0
-Total                  about        109,402      16
+``tracker_top`` own    13,000       14,206       0
+Total                  about        109,478      16
                        109,000
 =====================  ===========  ===========  =========================
 
@@ -326,6 +326,8 @@ The first plan gave 16,000 cells a partition. Synthesis at 8 chips a pass
 gives 23,818 and at 16 gives 34,971, so 8 is kept and the planned size is
 corrected. The chip window (16 users of 31 chips) and the error store (32
 complex errors) account for most of the difference.
+The top's figure is that of release 1.1, whose registers and read path add
+76 cells to the 14,130 of release 1.0.
 
 Partition floorplan
 -------------------
@@ -407,13 +409,13 @@ Level              Islands  Grid (um)    Spares         Area       Leakage
                                                         (um2)      (nW, typ)
 =================  =======  ===========  =============  =========  =========
 ``antenna_pair``   62       142.8 x 170  744 (2.44%)    10,574     129.0
-``tracker_top``    69       160 x 160    828 (3.61%)    11,768     143.5
+``tracker_top``    69       160 x 160    828 (3.62%)    11,768     143.5
 =================  =======  ===========  =============  =========  =========
 
 The share counts each level's cells without fill and decap (30,458 and
-22,917). At the top the strip is too narrow for two rows of islands to reach
-every cell within 100 um, so it takes three, which is why the top's share is
-above the 2% of the partition's order.
+22,903). The top's strip is too narrow for two rows of islands to keep every
+cell within 100 um, so it takes three, and its share is 3.6% against the
+partition's 2.4%.
 
 Clocking
 --------

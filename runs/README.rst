@@ -184,6 +184,32 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 0
      - 607,869 / 666,422
      - `Release 1.0 <2026-12-22-release-1.0.rst>`_
+   * - S6
+     - ``8230535`` (partition), ``c4961e8`` (top)
+     - both
+     - release 1.1: clean build in a fresh clone, ``make signoff`` with
+       ``--record``, both levels' ECO on the routed 1.0 layouts; the top's
+       ECO rebuilt and signed off again at ``c4961e8`` after two ECO fixes;
+       every own check: SIGNOFF PASS at both levels
+     - +0.720 / +2.012
+     - 0
+     - +0.086 / +0.034
+     - 0
+     - 0
+     - 618,444 / 681,768
+     - `Release 1.1 <2026-12-23-release-1.1.rst>`_
+   * - R2
+     - ``c4961e8``
+     - both
+     - ``signoff run --release`` on S6's build: partition SIGNOFF PASS,
+       top SIGNOFF PASS
+     - +0.720 / +2.012
+     - 0
+     - +0.086 / +0.034
+     - 0
+     - 0
+     - 618,444 / 681,768
+     - `Release 1.1 <2026-12-23-release-1.1.rst>`_
 
 RTL freeze
 ----------
@@ -197,3 +223,7 @@ released, called for by S1's report line::
 
 Any later RTL change needs a reason from a report, a review or a failing
 test, named in its commit and in a record here.
+
+Release 1.1 changed the top's RTL at ``a9a770f`` for issue 12 (the
+adaptation hold and the revision register); the record is
+`Release 1.1 <2026-12-23-release-1.1.rst>`_.
