@@ -23,7 +23,6 @@
     "rtl/top/decision_spreader.sv",
     "rtl/top/midamble_source.sv",
     "rtl/top/register_block.sv",
-    "rtl/top/revision_ties.sv",
     "rtl/top/sample_router.sv",
     "rtl/top/seed_router.sv",
     "rtl/top/step_control.sv",
@@ -79,8 +78,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=registers",
-      "+test=restart",
-      "+test=hold"
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,5 @@
 # Reference model checks
 
-from dataclasses import replace
-
 import numpy as np
 import pytest
 
@@ -325,119 +323,6 @@ def test_register_copy_at_seed_first(say):
     say("a register write during a slot applies from the next seed set")
 
 
-# adaptation hold and revision
-
-HOLD_PLAN = make_cases.SlotPlan(symbols=44, inner_users=2)
-
-
-def held_taps(tracker, config, user):
-    return [tracker.taps[antenna][tap] for antenna in range(model.ANTENNAS)
-            for tap in range(model.TAPS_PER_ANTENNA) if model.tap_user_delay(tap, config.users16)[0] == user]
-
-
-def seed_taps(slot, config, user):
-    return [tuple(int(value) for value in slot.seeds[antenna, tap]) for antenna in range(model.ANTENNAS)
-            for tap in range(model.TAPS_PER_ANTENNA) if model.tap_user_delay(tap, config.users16)[0] == user]
-
-
-def run_slot(tracker, slot):
-    for first, word in slot.stimulus.decisions:
-        tracker.decide(first, word)
-
-
-def test_held_user_keeps_its_seeds(say):
-    config, (slot,) = prepare(212, True, 0x0F0F, 0x0C00, [HOLD_PLAN])
-    held = replace(config, hold=0x0103)
-    tracker = start(held, slot)
-    run_slot(tracker, slot)
-    for user in range(model.USERS):
-        kept = held_taps(tracker, held, user) == seed_taps(slot, held, user)
-        assert kept == (user in (0, 1, 8)), f"user {user}"
-    say("users 0, 1 and 8 keep their seeds for 44 symbols, every other user's taps change")
-
-
-def test_held_user_power_runs_on(say):
-    config, (slot, next_slot) = prepare(213, True, 0x0F0F, 0x0C00, [HOLD_PLAN, HOLD_PLAN])
-    free = start(config, slot)
-    held = start(replace(config, hold=0x0003), slot)
-    steps = []
-    for first, word in slot.stimulus.decisions:
-        free.decide(first, word)
-        held.decide(first, word)
-        steps.append(held.last_steps)
-    assert held.power == free.power
-    assert all(symbol_steps[0] == symbol_steps[1] == 0 for symbol_steps in steps)
-    assert all(symbol_steps[2] > 0 for symbol_steps in steps)
-
-    # released in the next slot, the step comes from the estimate that ran on
-    held.write_register(model.REGISTER_ADAPT_HOLD, 0)
-    load_slot(held, next_slot)
-    load_slot(free, next_slot)
-    estimate = held.power[0]
-    held.decide(*next_slot.stimulus.decisions[0])
-    free.decide(*next_slot.stimulus.decisions[0])
-    frozen_step = model.step_quotient(0x0C00, True, model.POWER_RESET)
-    assert held.last_steps == free.last_steps
-    assert held.last_steps[0] == model.step_quotient(0x0C00, True, estimate)
-    assert held.last_steps[0] >= 3 * frozen_step
-    say(f"user 0 released with step {held.last_steps[0]}, {frozen_step} from an estimate frozen at reset")
-
-
-def test_hold_written_in_slot_waits_for_next_seed_word(say):
-    config, (slot, next_slot) = prepare(214, True, 0x0F0F, 0x0C00, [HOLD_PLAN, HOLD_PLAN])
-    reference = start(config, slot)
-    changed = start(config, slot)
-    for number, (first, word) in enumerate(slot.stimulus.decisions):
-        if number == 10:
-            changed.write_register(model.REGISTER_ADAPT_HOLD, 0xFFFF)
-            assert changed.read_register(model.REGISTER_ADAPT_HOLD) == 0xFFFF
-        assert changed.decide(first, word) == reference.decide(first, word)
-    assert changed.config.hold == 0
-
-    # the copy changes with the next seed word that has the first flag
-    changed.write_seed(*next_slot.stimulus.seeds[0])
-    assert changed.config.hold == 0xFFFF
-    for first, word in next_slot.stimulus.seeds[1:]:
-        changed.write_seed(first, word)
-    for first, word in next_slot.stimulus.samples:
-        changed.write_sample(first, word)
-    words = []
-    for first, word in next_slot.stimulus.decisions[:4]:
-        words.extend(changed.decide(first, word))
-    seeds = make_cases.seed_words(next_slot.seeds)
-    for k in range(model.TAP_WORDS):
-        for pair in range(model.PAIRS):
-            antenna = 2 * pair + (k >> 7)
-            tap = k & 0x7F
-            seed_word = seeds[32 * antenna + tap // 4][1]
-            expected = seed_word >> 32 * (tap % 4) & 0xFFFFFFFF
-            for symbol in range(4):
-                assert words[model.TAP_WORDS * symbol + k] >> 32 * pair & 0xFFFFFFFF == expected
-    say("ADAPT_HOLD written after decision 10 reads back at once and holds every tap from the next slot")
-
-
-def test_hold_and_revision_registers():
-    tracker = model.Tracker()
-    assert tracker.read_register(model.REGISTER_ADAPT_HOLD) == 0
-    assert tracker.read_register(model.REGISTER_REVISION) == 0x11
-    tracker.write_register(model.REGISTER_REVISION, 0xFFFFFFEE)
-    assert tracker.read_register(model.REGISTER_REVISION) == 0x11
-    tracker.write_register(model.REGISTER_ADAPT_HOLD, 0xFFFFFFFF)
-    assert tracker.read_register(model.REGISTER_ADAPT_HOLD) == 0xFFFF
-
-    # the copy is taken with the first seed word; a register-clock reset keeps both
-    config, (slot,) = prepare(215, True, 0x0000, 0x0800, [make_cases.SlotPlan(symbols=1)])
-    tracker.write_seed(*slot.stimulus.seeds[0])
-    assert tracker.config.hold == 0xFFFF
-    tracker.reset_register_clock()
-    assert tracker.read_register(model.REGISTER_ADAPT_HOLD) == 0xFFFF and tracker.config.hold == 0xFFFF
-
-    # a core reset returns both to 0
-    tracker.reset()
-    assert tracker.read_register(model.REGISTER_ADAPT_HOLD) == 0 and tracker.config.hold == 0
-    assert tracker.read_register(model.REGISTER_REVISION) == 0x11
-
-
 def test_stream_sync_rules():
     plan = make_cases.SlotPlan(symbols=44)
     config, (slot,) = prepare(207, True, 0x0000, 0x0800, [plan])
@@ -532,13 +417,8 @@ def test_pass_rounding(say):
 
 # case files against an independent formulation
 
-def hex_text_lines(path):
-    # newer cases begin with a comment that marks them as generated
-    return [line.strip() for line in path.read_text().splitlines() if line.strip() and not line.startswith("//")]
-
-
 def read_hex(path):
-    return [int(line, 16) for line in hex_text_lines(path)]
+    return [int(line, 16) for line in path.read_text().split()]
 
 
 def split_slots(words, width):
@@ -591,7 +471,6 @@ def slot_chip_rails(registers, nibbles):
 def vector_slot(registers, seeds, samples, nibbles, power, chips_per_pass):
     users16, modulation, chip_real, chip_imaginary, chip_midamble = slot_chip_rails(registers, nibbles)
     mu = registers.get(0x000C, 0x100) & 0xFFFF
-    held = np.array([registers.get(0x0018, 0) >> user & 1 for user in range(16)], bool)
     delays = 8 if users16 else 16
     tap_user = np.arange(128) // delays
     tap_delay = np.arange(128) % delays
@@ -605,7 +484,7 @@ def vector_slot(registers, seeds, samples, nibbles, power, chips_per_pass):
 
     taps = []
     for symbol, word in enumerate(nibbles):
-        steps = np.where(held, 0, np.minimum(65535, mu * scale * 16 // np.maximum(power, 1024)))
+        steps = np.minimum(65535, mu * scale * 16 // np.maximum(power, 1024))
         chip = symbol_start(symbol) + np.arange(16)[None, :] - tap_delay[:, None]
         valid = chip >= 0
         chip = np.where(valid, chip, 0)
@@ -664,22 +543,17 @@ def test_case_files_match_independent_formulation(name, say):
     for counts_path in segments:
         prefix = counts_path.name.split("_")[0]
         counts = read_hex(counts_path)
-        kinds = ["regs", "samples", "seeds", "decisions", "taps_p8", "taps_p16"]
+        lines = {kind: (folder / f"{prefix}_{kind}.hex").read_text().split()
+                 for kind in ("regs", "samples", "seeds", "decisions", "taps_p8", "taps_p16")}
         widths = {"regs": 12, "samples": 65, "seeds": 33, "decisions": 17, "taps_p8": 33, "taps_p16": 33}
-        if len(counts) == 6:
-            kinds.append("writes")
-            widths["writes"] = 16
-        lines = {kind: hex_text_lines(folder / f"{prefix}_{kind}.hex") for kind in kinds}
         for kind, width in widths.items():
             assert {len(line) for line in lines[kind]} == {width}, f"{prefix}_{kind} line width"
-        assert counts == [len(lines[kind]) for kind in kinds if kind != "taps_p16"]
+        assert counts == [len(lines[kind]) for kind in ("regs", "samples", "seeds", "decisions", "taps_p8")]
         assert len(lines["taps_p16"]) == counts[4] == 256 * counts[3]
 
         registers = {}
         for value in (int(line, 16) for line in lines["regs"]):
             registers[value >> 32] = value & 0xFFFFFFFF
-        timed_writes = [(value >> 48, value >> 32 & 0xFFFF, value & 0xFFFFFFFF)
-                        for value in (int(line, 16) for line in lines.get("writes", []))]
         seed_slots = split_slots([int(line, 16) for line in lines["seeds"]], 128)
         sample_slots = split_slots([int(line, 16) for line in lines["samples"]], 256)
         runs = split_slots([int(line, 16) for line in lines["decisions"]], 64)
@@ -695,26 +569,12 @@ def test_case_files_match_independent_formulation(name, say):
             plan.append((seed_index if full else None, number, nibbles))
         assert seed_index == len(seed_slots) - 1 and len(runs) == len(sample_slots)
 
-        # A seed set copies the registers as written before the first decision of its run.
-        copies = []
-        decisions_before = 0
-        for seed_index, _, nibbles in plan:
-            if seed_index is None:
-                copies.append(copies[-1])
-            else:
-                copy = dict(registers)
-                for index, address, data in timed_writes:
-                    if index < decisions_before:
-                        copy[address] = data
-                copies.append(copy)
-            decisions_before += len(nibbles)
-
         for chips_per_pass in (8, 16):
             expected = [int(line, 16) for line in lines[f"taps_p{chips_per_pass}"]]
             power = np.full(16, 4096, np.int64)
             symbol = 0
             live = None
-            for (seed_index, sample_index, nibbles), copy in zip(plan, copies):
+            for seed_index, sample_index, nibbles in plan:
                 samples = sample_slots[sample_index]
                 assert len(samples) >= symbol_start(len(nibbles) - 1) + model.SPREADING_FACTOR
                 if seed_index is None:
@@ -722,7 +582,7 @@ def test_case_files_match_independent_formulation(name, say):
                 else:
                     assert len(seed_slots[seed_index]) == 256
                     start_taps = signed_rails(seed_slots[seed_index], 4)
-                taps = vector_slot(copy, start_taps, signed_rails(samples, 8), nibbles, power, chips_per_pass)
+                taps = vector_slot(registers, start_taps, signed_rails(samples, 8), nibbles, power, chips_per_pass)
                 for tap_i, tap_q in taps:
                     words = expected[256 * symbol:256 * symbol + 256]
                     assert [word >> 128 for word in words] == [0] * 255 + [1]
@@ -734,34 +594,10 @@ def test_case_files_match_independent_formulation(name, say):
         say(f"{name} {prefix}: {counts[3]} symbols agree at P=8 and P=16")
 
 
-def test_hold_case_keeps_the_held_taps(say):
-    # Users 0, 1 and 8 are held in slot 0, 4, 5 and 8 in slot 1 and all in slot 2.
-    folder = make_cases.CASES_DIRECTORY / "hold"
-    seeds = split_slots(read_hex(folder / "seg0_seeds.hex"), 128)
-    taps = read_hex(folder / "seg0_taps_p8.hex")
-    runs = split_slots(read_hex(folder / "seg0_decisions.hex"), 64)
-    holds = [0x0103, 0x0130, 0xFFFF]
-    symbol = 0
-    for slot, (held, nibbles) in enumerate(zip(holds, runs)):
-        seed_i, seed_q = signed_rails(seeds[slot], 4)
-        users = np.arange(128) // 8
-        mask = np.array([held >> user & 1 for user in users], bool)
-        for _ in nibbles:
-            tap_i, tap_q = tap_words_to_arrays(taps[256 * symbol:256 * symbol + 256])
-            assert np.array_equal(tap_i[:, mask], seed_i.reshape(8, 128)[:, mask])
-            assert np.array_equal(tap_q[:, mask], seed_q.reshape(8, 128)[:, mask])
-            symbol += 1
-        if held != 0xFFFF:
-            assert np.count_nonzero(tap_i[:, ~mask] != seed_i.reshape(8, 128)[:, ~mask]) > 0
-    say(f"hold: held taps equal their seeds in all {symbol} symbols, the others move")
-
-
-@pytest.mark.parametrize("name", ["saturate", "hold"])
-def test_generator_is_reproducible(name, say):
-    case = next(case for case in make_cases.CASES if case.name == name)
+def test_generator_is_reproducible(say):
+    case = next(case for case in make_cases.CASES if case.name == "saturate")
     files, _ = make_cases.build_case(case, say=lambda text: None)
     folder = make_cases.CASES_DIRECTORY / case.name
-    assert sorted(path.name for path in folder.glob("seg*.hex")) == sorted(files)
-    for file_name, text in files.items():
-        assert (folder / file_name).read_text() == text, f"{file_name} is not what the generator writes"
-    say(f"{name}: {len(files)} files rebuilt byte for byte")
+    for name, text in files.items():
+        assert (folder / name).read_text() == text, f"{name} is not what the generator writes"
+    say(f"saturate: {len(files)} files rebuilt byte for byte")

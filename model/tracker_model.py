@@ -1,7 +1,7 @@
 # Lijiang-CTR reference model
 
 from collections import Counter, namedtuple
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 # slot and block geometry
 SPREADING_FACTOR = 16
@@ -38,19 +38,15 @@ REGISTER_MODULATION = 0x0008
 REGISTER_STEP = 0x000C
 REGISTER_SCRAMBLE = 0x0010
 REGISTER_STATUS = 0x0014
-REGISTER_ADAPT_HOLD = 0x0018
-REGISTER_REVISION = 0x001C
 REGISTER_USER = 0x0040
 REGISTER_MIDAMBLE = 0x0080
 ID_VALUE = 0x4C435452
-REVISION_VALUE = 0x11
 
 CONFIGURATION_MASKS = {
     REGISTER_CONTROL: 0x1,
     REGISTER_MODULATION: 0xFFFF,
     REGISTER_STEP: 0xFFFF,
     REGISTER_SCRAMBLE: 0xFFFF,
-    REGISTER_ADAPT_HOLD: 0xFFFF,
     **{REGISTER_USER + 4 * user: 0x7FFFFF for user in range(USERS)},
     **{REGISTER_MIDAMBLE + 4 * index: 0xFFFFFFFF for index in range(4)},
 }
@@ -76,7 +72,6 @@ class Configuration:
     codes: tuple
     shifts: tuple
     midamble: int
-    hold: int = 0
 
     @classmethod
     def from_registers(cls, registers):
@@ -92,7 +87,6 @@ class Configuration:
             codes=tuple(value & 0xFFFF for value in users),
             shifts=tuple(value >> 16 & 0x7F for value in users),
             midamble=midamble,
-            hold=registers[REGISTER_ADAPT_HOLD] & 0xFFFF,
         )
 
     def register_writes(self):
@@ -106,11 +100,6 @@ class Configuration:
             writes.append((REGISTER_USER + 4 * user, self.codes[user] | self.shifts[user] << 16))
         for index in range(4):
             writes.append((REGISTER_MIDAMBLE + 4 * index, self.midamble >> 32 * index & 0xFFFFFFFF))
-
-        # Write ADAPT_HOLD only when a user is held, so that the cases without a hold keep
-        # their register files.
-        if self.hold:
-            writes.append((REGISTER_ADAPT_HOLD, self.hold))
         return writes
 
     @property
@@ -119,9 +108,6 @@ class Configuration:
 
     def is_16qam(self, user):
         return bool(self.modulation >> user & 1)
-
-    def is_held(self, user):
-        return bool(self.hold >> user & 1)
 
 
 # field formats
@@ -244,7 +230,7 @@ class Tracker:
     def reset(self):
         # A core reset leaves the live taps stale, as the tap memory does.
         self.registers = dict(RESET_VALUES)
-        self.config = Configuration.from_registers(self.registers)
+        self.config = None
         self.power = [POWER_RESET] * USERS
         self.windows = [[EMPTY_CHIP] * WINDOW_CHIPS for _ in range(USERS)]
         # Mark every sample unwritten so that a symbol reading stale memory is reported.
@@ -257,25 +243,12 @@ class Tracker:
         self.last_reconstruction = None
         self.last_errors = None
 
-    def reset_register_clock(self):
-        # The port returns to idle. The configuration and its copy are kept, so nothing changes here.
-        pass
-
     # register port
 
     def write_register(self, address, data):
         mask = CONFIGURATION_MASKS.get(address)
         if mask is not None:
             self.registers[address] = data & mask
-
-    def read_register(self, address):
-        if address == REGISTER_STATUS:
-            raise ValueError("STATUS is kept by the testbench, not by the model")
-        if address == REGISTER_ID:
-            return ID_VALUE
-        if address == REGISTER_REVISION:
-            return REVISION_VALUE
-        return self.registers.get(address, 0)
 
     # input streams
 
@@ -362,10 +335,6 @@ class Tracker:
     def symbol_steps(self):
         steps = []
         for user in range(USERS):
-            # a held user's step is broadcast as 0, and its estimate runs on
-            if self.config.is_held(user):
-                steps.append(0)
-                continue
             if self.power[user] < POWER_FLOOR:
                 self.floored_steps += 1
             quotient = step_quotient(self.config.mu, self.config.is_16qam(user), self.power[user])
@@ -480,8 +449,6 @@ class SlotStimulus:
     seeds: list
     samples: list
     decisions: list
-    # (decisions of the slot taken before it, address, data)
-    writes: list = field(default_factory=list)
 
 
 def run_segment(chips_per_pass, register_writes, slots):
@@ -496,10 +463,7 @@ def run_segment(chips_per_pass, register_writes, slots):
             tracker.write_seed(first, word)
         for first, word in slot.samples:
             tracker.write_sample(first, word)
-        for number, (first, word) in enumerate(slot.decisions):
-            for after, address, data in slot.writes:
-                if after == number:
-                    tracker.write_register(address, data)
+        for first, word in slot.decisions:
             output = tracker.decide(first, word)
             if output is not None:
                 words.extend(output)
