@@ -22,22 +22,43 @@ comma := ,
 
 # Releases
 #
-# Release 1.0's layouts are the start of every ECO and are built beside the
-# current release's, whose layouts the views judge. RELEASE picks the release
-# that `make release` rebuilds and compares with its record in runs/releases,
-# and that `make views` writes. The sign-off and the checks judge 1.1.
-RELEASE ?= 1.1
+# Release 1.0 is the frozen design: rtl/, the flow and signoff/*.toml rebuild
+# and judge it. Each later release is an ECO on the layouts of the release
+# before it. Its RTL, model, case and bench changes are patches in eco/, which
+# are applied in release order to a copy of the sources under build/release,
+# and it has its own sign-off configurations in signoff/eco. RELEASE picks the
+# release that `make release` rebuilds and compares with its record in
+# runs/releases, and that `make views` writes; the sign-off and the checks
+# judge the newest.
+RELEASES := 1.0 1.1
+RELEASE_NEWEST := $(lastword $(RELEASES))
+RELEASE ?= $(RELEASE_NEWEST)
 RELEASE_PAIR_1.0 := build/antenna_pair
 RELEASE_TOP_1.0 := build/tracker_top
 RELEASE_TARGETS_1.0 := antenna_pair-final antenna_pair-abstract tracker_top-final
 RELEASE_PAIR_1.1 := build/antenna_pair/eco
 RELEASE_TOP_1.1 := build/tracker_top/eco
 RELEASE_TARGETS_1.1 := antenna_pair-eco antenna_pair-eco-abstract tracker_top-eco
+SIGNOFF_PAIR_CONFIG_1.0 := signoff/antenna_pair.toml
+SIGNOFF_TOP_CONFIG_1.0 := signoff/tracker_top.toml
+SIGNOFF_PAIR_CONFIG_1.1 := signoff/eco/1.1/antenna_pair.toml
+SIGNOFF_TOP_CONFIG_1.1 := signoff/eco/1.1/tracker_top.toml
 RELEASE_PAIR := $(RELEASE_PAIR_$(RELEASE))
 RELEASE_TOP := $(RELEASE_TOP_$(RELEASE))
 ifeq ($(RELEASE_PAIR),)
-$(error RELEASE=$(RELEASE) is not a release of this block: 1.0 or 1.1)
+$(error RELEASE=$(RELEASE) is not a release of this block: $(RELEASES))
 endif
+
+# Sources of a later release
+#
+# The copy holds the sources that a patch may change, with the patches of
+# every release up to this one applied in order. Its design file names the
+# copy's files, and its bench runs read the copy's cases.
+RELEASE_ROOT := build/release
+RELEASE_SOURCES = rtl tb model tests designs design.json
+release_tree = $(RELEASE_ROOT)/$(1)/tree
+RELEASE_PATCHES_1.1 := $(sort $(wildcard eco/1.1/*.patch))
+release_source_files = $(shell find $(RELEASE_SOURCES) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 
 -include tools/flow.mk
 -include tools/sim.mk
@@ -61,6 +82,27 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# Copy the sources of a later release and apply its patches
+define release_tree_rules
+$(call release_tree,$(1)).stamp: FORCE
+	$$(call stamp,$$(release_source_files) $(RELEASE_PATCHES_$(1)) scripts/release_design.py,$(1))
+
+$(RELEASE_ROOT)/$(1)/design.json: $(call release_tree,$(1)).stamp
+	rm -rf $(call release_tree,$(1))
+	mkdir -p $(call release_tree,$(1))
+	cp -r $(RELEASE_SOURCES) $(call release_tree,$(1))/
+	find $(call release_tree,$(1)) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(RELEASE_PATCHES_$(1)); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(call release_tree,$(1)) < $$$$patch || exit 1; \
+	done
+	python3 -B scripts/release_design.py --tree $(call release_tree,$(1)) --release $(1) \
+	  --output $$@
+
+.PHONY: release-tree-$(1)
+release-tree-$(1): $(RELEASE_ROOT)/$(1)/design.json
+endef
+$(foreach release,1.1,$(eval $(call release_tree_rules,$(release))))
 
 # Partition antenna_pair
 
@@ -212,7 +254,13 @@ equivalence: $(PAIR)/placed.odb
 RELEASE_RECORD = runs/releases/$(RELEASE)/layouts.sha256
 RELEASE_FILES = $(foreach level,$(RELEASE_PAIR) $(RELEASE_TOP),$(foreach kind,gds def v,$(level)/final.$(kind)))
 
-.PHONY: release release-record
+.PHONY: release release-record release-newest release-configs
+release-newest:
+	@echo $(RELEASE_NEWEST)
+
+release-configs:
+	@echo $(SIGNOFF_PAIR_CONFIG_$(RELEASE)) $(SIGNOFF_TOP_CONFIG_$(RELEASE))
+
 release:
 	$(MAKE) --no-print-directory $(RELEASE_TARGETS_$(RELEASE))
 	sha256sum $(RELEASE_FILES) | diff $(RELEASE_RECORD) - && echo "release $(RELEASE): layouts equal its record"

@@ -15,3 +15,9 @@ pair-cases:
 model-test:
 	python3 -B -m pytest -q -p no:cacheprovider model
 	python3 -B model/make_pair_cases.py --check
+
+# check the model and the cases of a later release, in its patched copy
+.PHONY: model-test-release
+model-test-release: $(RELEASE_ROOT)/$(RELEASE)/design.json
+	cd $(call release_tree,$(RELEASE)) && python3 -B -m pytest -q -p no:cacheprovider model && \
+	  python3 -B model/make_pair_cases.py --check

@@ -2,8 +2,8 @@ Release 1.1: ECO of the routed 1.0 layout
 =========================================
 
 Release 1.1 adds the adaptation hold (``ADAPT_HOLD`` at 0x0018) and a
-``REVISION`` register (0x001C, 0x11) to the top, the change that issue 12
-asks for, and spare islands to both levels. Neither level was placed or
+``REVISION`` register (0x001C, 0x11) to the top, as a change request for the
+released 1.0 layout, and spare islands to both levels. Neither level was placed or
 routed again: each level's ECO stage starts from its routed 1.0 database and
 ends in the level's own finish steps. The partition's RTL did not change, so
 its ECO adds spares only. Both levels were built from an empty build folder in

@@ -224,6 +224,7 @@ released, called for by S1's report line::
 Any later RTL change needs a reason from a report, a review or a failing
 test, named in its commit and in a record here.
 
-Release 1.1 changed the top's RTL at ``a9a770f`` for issue 12 (the
-adaptation hold and the revision register); the record is
+Release 1.1 changed the top's RTL at ``a9a770f`` on a change request for the
+released 1.0 layout (the adaptation hold and the revision register); the
+record is
 `Release 1.1 <2026-12-23-release-1.1.rst>`_.

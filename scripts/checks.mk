@@ -3,16 +3,19 @@
 CHECKS := build/checks
 CHECK_RESULTS := $(CHECKS)/results
 
-# runs of the sign-off command, partition first
-CHECK_PAIR_RUN ?= build/signoff/antenna_pair
-CHECK_TOP_RUN ?= build/signoff/tracker_top
+# runs of the sign-off command on a release, partition first
+CHECK_RELEASE ?= $(RELEASE)
+CHECK_PAIR_CONFIG := $(SIGNOFF_PAIR_CONFIG_$(CHECK_RELEASE))
+CHECK_TOP_CONFIG := $(SIGNOFF_TOP_CONFIG_$(CHECK_RELEASE))
+CHECK_PAIR_RUN ?= build/signoff/$(basename $(notdir $(CHECK_PAIR_CONFIG)))$(if $(findstring signoff/eco/,$(CHECK_PAIR_CONFIG)),-$(notdir $(patsubst %/,%,$(dir $(CHECK_PAIR_CONFIG)))))
+CHECK_TOP_RUN ?= build/signoff/$(basename $(notdir $(CHECK_TOP_CONFIG)))$(if $(findstring signoff/eco/,$(CHECK_TOP_CONFIG)),-$(notdir $(patsubst %/,%,$(dir $(CHECK_TOP_CONFIG)))))
 
 # final views of each level
 CHECK_PAIR_NETLIST ?= $(CHECK_PAIR_RUN)/layout/final.v
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_RUN)/layout/final.v
-CHECK_PAIR_DEF ?= build/antenna_pair/eco/final.def
-CHECK_TOP_DEF ?= build/tracker_top/eco/final.def
-CHECK_PARTITION_LEF ?= build/antenna_pair/eco/abstract/antenna_pair.lef
+CHECK_PAIR_DEF ?= $(RELEASE_PAIR_$(CHECK_RELEASE))/final.def
+CHECK_TOP_DEF ?= $(RELEASE_TOP_$(CHECK_RELEASE))/final.def
+CHECK_PARTITION_LEF ?= $(RELEASE_PAIR_$(CHECK_RELEASE))/abstract/antenna_pair.lef
 CHECK_SLOW_SPEF := slow_1p08V_125C
 CHECK_FAST_SPEF := fast_1p32V_m40C
 CHECK_SUPPLIES := VDD VSS
@@ -27,8 +30,9 @@ CHECK_MEMORY_LEF = $(foreach macro,$(CHECK_MEMORIES),$(call kit_view,lef,$(macro
 CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_MEMORY_MODELS = $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
-CHECK_RTL = rtl/common/tracker_pkg.sv $(filter-out rtl/common/tracker_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
-  $(sort $(wildcard rtl/antenna_pair/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+CHECK_TREE := $(if $(filter-out 1.0,$(CHECK_RELEASE)),$(call release_tree,$(CHECK_RELEASE))/)
+CHECK_RTL = $(CHECK_TREE)rtl/common/tracker_pkg.sv $(filter-out %/tracker_pkg.sv,$(sort $(wildcard $(CHECK_TREE)rtl/common/*.sv))) \
+  $(sort $(wildcard $(CHECK_TREE)rtl/antenna_pair/*.sv)) $(sort $(wildcard $(CHECK_TREE)rtl/top/*.sv))
 
 CHECK_TARGETS := check-flat-timing check-ir-levels check-electromigration check-clock-trunk check-scan-shift \
   check-reset-unknown
@@ -70,7 +74,7 @@ check-clock-trunk:
 # The deck is derived from the kit's own antenna deck at run time, and the top
 # takes long, so this runs apart from the other checks, both levels at once.
 STRICT_ANTENNA_THREADS ?= 4
-STRICT_ANTENNA_GDS ?= antenna_pair=build/antenna_pair/eco/final.gds tracker_top=build/tracker_top/eco/final.gds
+STRICT_ANTENNA_GDS ?= antenna_pair=$(RELEASE_PAIR_$(CHECK_RELEASE))/final.gds tracker_top=$(RELEASE_TOP_$(CHECK_RELEASE))/final.gds
 
 .PHONY: check-strict-antenna
 check-strict-antenna:
@@ -105,12 +109,13 @@ checks-test:
 	  tests/test_power_reports.py tests/test_views.py tests/test_liberty_compare.py \
 	  tests/test_eco_patch.py tests/test_frozen_except.py
 
-# Whole sign-off, partition first
+# Whole sign-off of the newest release, partition first
 #
-# Every level is built and signed off before the checks run, and a level that
-# fails to build is still run, so that the table shows every miss at once.
-SIGNOFF_PAIR_TARGETS ?= antenna_pair-abstract antenna_pair-eco antenna_pair-eco-abstract
-SIGNOFF_TOP_TARGETS ?= tracker_top-eco
+# Every release is built in order, since each ECO starts from the layouts of
+# the one before. Every level is signed off before the checks run, and a level
+# that fails to build is still run, so that the table shows every miss at once.
+SIGNOFF_PAIR_TARGETS ?= $(foreach release,$(RELEASES),$(filter antenna_pair-%,$(RELEASE_TARGETS_$(release))))
+SIGNOFF_TOP_TARGETS ?= $(foreach release,$(RELEASES),$(filter tracker_top-%,$(RELEASE_TARGETS_$(release))))
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -128,9 +133,10 @@ signoff:
 	  fi; \
 	done
 	@for level in antenna_pair tracker_top; do \
-	  case $$level in antenna_pair) out=$(CHECK_PAIR_RUN);; tracker_top) out=$(CHECK_TOP_RUN);; esac; \
-	  echo "signoff: signoff run signoff/$$level.toml --out $$out $(SIGNOFF_FLAGS)"; \
-	  signoff run signoff/$$level.toml --out $$out $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1; \
+	  case $$level in antenna_pair) config=$(CHECK_PAIR_CONFIG) out=$(CHECK_PAIR_RUN);; \
+	    tracker_top) config=$(CHECK_TOP_CONFIG) out=$(CHECK_TOP_RUN);; esac; \
+	  echo "signoff: signoff run $$config --out $$out $(SIGNOFF_FLAGS)"; \
+	  signoff run $$config --out $$out $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1; \
 	  tail -1 $(CHECKS)/signoff_$$level.log; \
 	done
 	-@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)

@@ -1,9 +1,9 @@
 # Supply drop and current reports
 
 POWER := build/power
-POWER_PAIR_RUN ?= build/signoff/antenna_pair
-POWER_TOP_RUN ?= build/signoff/tracker_top
-POWER_PARTITION_LEF ?= build/antenna_pair/eco/abstract/antenna_pair.lef
+POWER_PAIR_RUN ?= $(CHECK_PAIR_RUN)
+POWER_TOP_RUN ?= $(CHECK_TOP_RUN)
+POWER_PARTITION_LEF ?= $(CHECK_PARTITION_LEF)
 POWER_SUPPLIES := VDD VSS
 POWER_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 POWER_LEF = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \

@@ -1,17 +1,10 @@
 include = "signoff/antenna_pair.limits.toml"
 design = "designs/antenna_pair.json"
 
-# release 1.1: the ECO of the routed 1.0 layout, which adds spare islands only
 [files]
 synth = "build/antenna_pair/1_synth.v"
-def = "build/antenna_pair/eco/final.def"
-gds = "build/antenna_pair/eco/final.gds"
-
-# No cell of the routed 1.0 layout moves or goes; the spares are added cells,
-# which change nothing that is kept, so no cell needs an exception.
-[frozen]
-start = "build/antenna_pair/routed.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+def = "build/antenna_pair/final.def"
+gds = "build/antenna_pair/final.gds"
 
 [[mode]]
 name = "func"

@@ -9,13 +9,6 @@ TOP_PAIR_GDS ?= $(PAIR)/final.gds
 TOP_SOURCES := rtl/common/tracker_pkg.sv $(filter-out rtl/common/tracker_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/antenna_pair/*.sv))
 
-# Release 1.0's sources, from which the layout that every ECO starts from is
-# built: the files that a later release changed come from rtl/release/1.0,
-# in their places in the list, and the files that it added are left out.
-TOP_BASE_CHANGED := $(wildcard rtl/release/1.0/top/*.sv)
-TOP_BASE_ADDED := rtl/top/revision_ties.sv
-TOP_BASE_SOURCES := $(foreach file,$(filter-out $(TOP_BASE_ADDED),$(TOP_SOURCES)),\
-  $(or $(filter %/$(notdir $(file)),$(TOP_BASE_CHANGED)),$(file)))
 TOP_PAIR_LEF := $(TOP_VIEWS)/antenna_pair.lef
 TOP_PAIR_LIBERTY := $(TOP_VIEWS)/antenna_pair_slow.lib
 TOP_LIBRARY := flow/lib/design.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/tracker_top/setup.tcl
@@ -41,10 +34,10 @@ tracker_top-routed-picture: $(TOP)/routed.png
 
 # synthesis, with the partitions as black boxes timed by their view
 $(TOP)/synth.stamp: FORCE
-	$(call stamp,$(TOP_BASE_SOURCES) $(TOP_SDC) $(CELL_LIBERTY) $(TOP_PAIR_LEF) $(TOP_PAIR_LIBERTY) tools/synth.tcl tools/flow.mk,$(TOOL_VERSIONS) $(DONT_USE_CELLS))
+	$(call stamp,$(TOP_SOURCES) $(TOP_SDC) $(CELL_LIBERTY) $(TOP_PAIR_LEF) $(TOP_PAIR_LIBERTY) tools/synth.tcl tools/flow.mk,$(TOOL_VERSIONS) $(DONT_USE_CELLS))
 
 $(TOP)/1_synth.v: $(TOP)/synth.stamp
-	$(call synthesize,tracker_top,$(TOP_BASE_SOURCES),$(TOP_SDC),$@,$(TOP_PAIR_LIBERTY),antenna_pair,$(TOP_PAIR_LEF))
+	$(call synthesize,tracker_top,$(TOP_SOURCES),$(TOP_SDC),$@,$(TOP_PAIR_LIBERTY),antenna_pair,$(TOP_PAIR_LEF))
 
 # floorplan, pins, scan replacement and grid
 $(TOP)/floorplan.stamp: FORCE $(TOP)/1_synth.v
@@ -133,12 +126,17 @@ tracker_top-eco-synth: $(TOP_ECO)/1_synth.v
 tracker_top-eco: $(TOP_ECO)/final.gds
 tracker_top-eco-picture: $(TOP_ECO)/routed.png
 
-# synthesis of the current sources, the netlist that the patch is taken from
-$(TOP_ECO)/synth.stamp: FORCE
-	$(call stamp,$(TOP_SOURCES) $(TOP_SDC) $(CELL_LIBERTY) $(TOP_PAIR_LEF) $(TOP_PAIR_LIBERTY) tools/synth.tcl tools/flow.mk,$(TOOL_VERSIONS) $(DONT_USE_CELLS))
+# synthesis of the release's sources, the netlist that the patch is taken from
+TOP_ECO_TREE := $(call release_tree,1.1)
+TOP_ECO_SOURCES = $(TOP_ECO_TREE)/rtl/common/tracker_pkg.sv \
+  $(filter-out %/tracker_pkg.sv,$(sort $(wildcard $(TOP_ECO_TREE)/rtl/common/*.sv))) \
+  $(sort $(wildcard $(TOP_ECO_TREE)/rtl/top/*.sv)) $(sort $(wildcard $(TOP_ECO_TREE)/rtl/antenna_pair/*.sv))
+
+$(TOP_ECO)/synth.stamp: FORCE $(RELEASE_ROOT)/1.1/design.json
+	$(call stamp,$(TOP_ECO_SOURCES) $(TOP_SDC) $(CELL_LIBERTY) $(TOP_PAIR_LEF) $(TOP_PAIR_LIBERTY) tools/synth.tcl tools/flow.mk,$(TOOL_VERSIONS) $(DONT_USE_CELLS))
 
 $(TOP_ECO)/1_synth.v: $(TOP_ECO)/synth.stamp
-	$(call synthesize,tracker_top,$(TOP_SOURCES),$(TOP_SDC),$@,$(TOP_PAIR_LIBERTY),antenna_pair,$(TOP_PAIR_LEF))
+	$(call synthesize,tracker_top,$(TOP_ECO_SOURCES),$(TOP_SDC),$@,$(TOP_PAIR_LIBERTY),antenna_pair,$(TOP_PAIR_LEF))
 
 # patch of the changed registers' cones, spares, routing of the changed nets, finish
 $(TOP_ECO)/eco.stamp: FORCE $(TOP)/routed.odb $(TOP_ECO)/1_synth.v
