@@ -162,7 +162,8 @@ Address    Name          Reset   Fields
                                  chip ``j``, 1 is -1
 0x0014     STATUS        0x0     bit 0: sample overrun; bit 1: sample sync;
                                  bit 2: seed sync; bit 3: decision sync
-                                 (each sticky, write 1 to clear); bit 8:
+                                 (each sticky, write 1 to clear); bit 4:
+                                 hold in use (release 1.2); bit 8:
                                  seed set complete in every partition,
                                  cleared when the set is released after
                                  symbol 43; bits 21:16: next symbol (0
@@ -171,8 +172,8 @@ Address    Name          Reset   Fields
                                  step is broadcast as 0 (specification,
                                  section Step sizes); bits 15:0
 0x001C     REVISION      fixed   read only: bits 7:4 major and bits 3:0
-                                 minor release, 0x11 in release 1.1;
-                                 writes are ignored
+                                 minor release, 0x11 in release 1.1 and
+                                 0x12 in release 1.2; writes are ignored
 0x0040     USER0         0x0     bits 15:0: channelization code of user
  + 4u                            ``u``; bits 22:16: midamble shift ``K_u``
 0x0080     MIDAMBLE0     0x0     basic midamble code bits 31:0; MIDAMBLE1
@@ -191,6 +192,16 @@ tie cells, one high and one low, side by side near the read path, with only
 one of them connected, so that a later release can change the value in metal
 alone. Status bits are set and cleared in the same cycle in
 the core domain; setting wins.
+
+STATUS bit 4 (hold in use, from release 1.2) is 1 while the copy of
+ADAPT_HOLD that the tracker works from is not 0. ADAPT_HOLD itself reads back
+a write at once, but the copy is taken with the next ``seed_first`` word, so
+bit 4 tells you whether the slot in progress holds a user. All 16 copy bits
+count in both user configurations, so with CONTROL at 0 (8 users) a leftover
+1 in bits 15:8 still reads as a hold. The bit is not sticky and a write to
+STATUS leaves it as it is. Like every bit of the read data it reads 0 in the
+access of a write. A core reset clears the copy, so the bit reads 0 from the
+first access after it; a register-clock reset keeps the copy and the bit.
 
 Where requests meet
 -------------------
@@ -216,6 +227,11 @@ Register write during traffic         Lands at once, used from the next slot;
                                       in that slot's copy (order free)
 Register read of STATUS during        Returns the state at the core-domain
 traffic                               access
+ADAPT_HOLD write and a read of        Bit 4 follows the copy, from the slot
+STATUS bit 4                          that the next seed set starts; a write
+                                      within 4 cycles of that set's
+                                      ``seed_first`` word may or may not be
+                                      in its copy (order free)
 Decision and a full snapshot ring     ``decision_ready`` stays low
 Core reset alone                      All core state and configuration reset;
                                       streams resynchronize on their first

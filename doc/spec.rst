@@ -16,11 +16,14 @@ broadcasts both to the four partitions. Each partition rebuilds the received
 chips from its taps, forms the error against its buffered samples and updates
 its taps.
 
-This document describes release 1.1: release 1.0 with the adaptation hold
+This document describes release 1.2. Release 1.1 added the adaptation hold
 (section Step sizes) and the ``REVISION`` register, both taken into the routed
 1.0 layout by an engineering change order (ECO) at the top, and spare cells
-added at both levels for later metal-only changes (sections Partition
-floorplan and Top floorplan). ``REVISION`` reads the release: 0x11.
+at both levels for later metal-only changes (sections Partition floorplan and
+Top floorplan). Release 1.2 adds ``STATUS`` bit 4, hold in use, made in metal
+alone from the top's spare cells on the final 1.1 layout (section Spare
+cells); the partition is that of release 1.1. ``REVISION`` reads the release:
+0x12.
 
 The ports, registers and transfer rules are in the interface description
 (``doc/interface.rst``). This document gives the arithmetic, the sequencing,
