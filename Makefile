@@ -30,7 +30,7 @@ comma := ,
 # release that `make release` rebuilds and compares with its record in
 # runs/releases, and that `make views` writes; the sign-off and the checks
 # judge the newest.
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 1.2
 RELEASE_NEWEST := $(lastword $(RELEASES))
 RELEASE ?= $(RELEASE_NEWEST)
 RELEASE_PAIR_1.0 := build/antenna_pair
@@ -39,10 +39,15 @@ RELEASE_TARGETS_1.0 := antenna_pair-final antenna_pair-abstract tracker_top-fina
 RELEASE_PAIR_1.1 := build/antenna_pair/eco
 RELEASE_TOP_1.1 := build/tracker_top/eco
 RELEASE_TARGETS_1.1 := antenna_pair-eco antenna_pair-eco-abstract tracker_top-eco
+RELEASE_PAIR_1.2 := build/antenna_pair/eco
+RELEASE_TOP_1.2 := build/tracker_top/eco_1.2
+RELEASE_TARGETS_1.2 := antenna_pair-eco antenna_pair-eco-abstract tracker_top-eco-1.2
 SIGNOFF_PAIR_CONFIG_1.0 := signoff/antenna_pair.toml
 SIGNOFF_TOP_CONFIG_1.0 := signoff/tracker_top.toml
 SIGNOFF_PAIR_CONFIG_1.1 := signoff/eco/1.1/antenna_pair.toml
 SIGNOFF_TOP_CONFIG_1.1 := signoff/eco/1.1/tracker_top.toml
+SIGNOFF_PAIR_CONFIG_1.2 := signoff/eco/1.1/antenna_pair.toml
+SIGNOFF_TOP_CONFIG_1.2 := signoff/eco/1.2/tracker_top.toml
 RELEASE_PAIR := $(RELEASE_PAIR_$(RELEASE))
 RELEASE_TOP := $(RELEASE_TOP_$(RELEASE))
 ifeq ($(RELEASE_PAIR),)
@@ -58,6 +63,7 @@ RELEASE_ROOT := build/release
 RELEASE_SOURCES = rtl tb model tests designs design.json
 release_tree = $(RELEASE_ROOT)/$(1)/tree
 RELEASE_PATCHES_1.1 := $(sort $(wildcard eco/1.1/*.patch))
+RELEASE_PATCHES_1.2 := $(RELEASE_PATCHES_1.1) $(sort $(wildcard eco/1.2/*.patch))
 release_source_files = $(shell find $(RELEASE_SOURCES) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 
 -include tools/flow.mk
@@ -102,7 +108,7 @@ $(RELEASE_ROOT)/$(1)/design.json: $(call release_tree,$(1)).stamp
 .PHONY: release-tree-$(1)
 release-tree-$(1): $(RELEASE_ROOT)/$(1)/design.json
 endef
-$(foreach release,1.1,$(eval $(call release_tree_rules,$(release))))
+$(foreach release,1.1 1.2,$(eval $(call release_tree_rules,$(release))))
 
 # Partition antenna_pair
 

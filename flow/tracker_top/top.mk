@@ -174,3 +174,4 @@ $(TOP_ECO)/eco_cells.png: $(TOP_ECO)/final.gds flow/lib/picture.tcl
 	PICTURE_GROUPS="eco_* u_register_block.*adapt_hold* u_register_block.u_revision* spare_*" PICTURE_AREA="0 1000 3574.08 1381.4" \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -gui -exit flow/lib/picture.tcl > $(TOP_ECO)/logs/eco_cells_picture.log 2>&1
 	test -s $@
+-include flow/tracker_top/eco_1.2.mk
