@@ -197,7 +197,10 @@ or changes data before the transfer, when the sample or seed port takes words
 less than 4 cycles apart, when a ready or ``tap_valid`` is high in a core
 reset, or when the register port breaks its handshake. Every STATUS read is
 checked against the sticky events that the testbench has caused, and a run
-fails after 20,000 cycles without a transfer.
+fails after 20,000 cycles without a transfer. ``decision_ready`` must be low
+on every edge from a core reset until word 255 of a seed set is accepted, and
+again from the acceptance of symbol 43. A core reset that falls between two
+edges restarts the checks as a longer one does.
 
 The testbench also keeps its own copy of ``ADAPT_HOLD`` and CONTROL, taken
 when it sees the seed word with the first flag accepted and cleared by a core
@@ -205,6 +208,14 @@ reset. Every tap of a user that this copy holds must equal the seed that the
 testbench sent for it in that slot's set, whatever the model says. A write
 to either register that is still in flight when the seed word is accepted
 leaves the copy unknown, and its slot is then compared with the model alone.
+
+From release 1.2 every STATUS read also compares bit 4 with this copy. The
+bit must be 1 while the copy is not 0, in both user configurations, and 0
+otherwise. A read is not judged when a seed word with the first flag or a core
+reset changes the copy between its request and its acknowledge, or when the
+copy is unknown. Each bit 4 value that the table below names comes from a read
+that fails the run if it is not judged. Every write, to STATUS as well, must
+return 0 in ``cfg_rdata``.
 
 =======================  ============  ========================================
 Run                      Case          Checks
@@ -226,7 +237,16 @@ Run                      Case          Checks
                                        registers and seeds; after a core reset
                                        in traffic, a decision offered from seed
                                        word 40 on; each must wait for the seed
-                                       set
+                                       set. Then, after another core reset,
+                                       two symbols and a core reset pulse
+                                       between two edges with ``scan_mode``
+                                       high, while the port is open for
+                                       decision 2 and field 1 holds chips. A
+                                       mid-slot sample word offered from the
+                                       pulse on is discarded, STATUS must
+                                       then read 0 but for the sample-sync
+                                       bit, and three symbols of a new seed
+                                       set follow.
 ``+test=two_slots``      two_slots     decisions up to 150 cycles late, so that
                                        chip 0 of the next slot is held (overrun
                                        bit, then cleared); the next slot's
@@ -247,8 +267,11 @@ Run                      Case          Checks
                                        acknowledged write, a waiting write, a
                                        read and with the port idle; access in
                                        the first cycle after; configuration
-                                       kept, ``ADAPT_HOLD`` included
-``+test=registers``      mixed         reset values, ID, ``REVISION`` 0x11
+                                       kept, ``ADAPT_HOLD`` included. STATUS
+                                       bit 4 reads 0 after the reset with the
+                                       port idle, because ``ADAPT_HOLD`` was
+                                       written after the slot's seed set
+``+test=registers``      mixed         reset values, ID, ``REVISION`` 0x12
                                        before and after a write to it,
                                        unmapped addresses and field widths; a
                                        word without its first
@@ -257,7 +280,11 @@ Run                      Case          Checks
                                        during traffic; at the end a
                                        ``decision_first`` in place of symbol 24
                                        whose slot runs to symbol 22 (framed,
-                                       not compared)
+                                       not compared). STATUS bit 4 reads 0
+                                       after a write of all ones with no hold
+                                       in use, and after ``ADAPT_HOLD`` is
+                                       written in a slot whose copy holds no
+                                       user
 ``+test=restart``        restart       every word, in two passes with a core
                                        reset between them; slot 1's samples
                                        held until 1,000 cycles after the first
@@ -284,9 +311,24 @@ Run                      Case          Checks
                                        slot 1, after which ``ADAPT_HOLD``
                                        reads the value written in slot 1,
                                        slot 1 keeps its users held and slot
-                                       2 holds every user. Fails unless some
-                                       held taps were checked and every
-                                       slot's copy was known.
+                                       2 holds every user. STATUS is read
+                                       every 2,000 cycles, and bit 4 must
+                                       read 1 in each slot, after a write of
+                                       all ones to STATUS, after each
+                                       ``ADAPT_HOLD`` write and in a read
+                                       requested in the first register-clock
+                                       cycle after that reset ends. A core
+                                       reset follows at symbol 6 of slot 2,
+                                       and the read in the first cycle after
+                                       it must give 0. Segment 1 then runs
+                                       with 8 users and only ``ADAPT_HOLD``
+                                       bit 8 set, so bit 4 reads 1. The
+                                       register is written with 0 after
+                                       decision 10, and bit 4 must still read
+                                       1 at symbol 40 and read 0 once the
+                                       next slot's seed set is taken. Fails
+                                       unless some held taps were checked and
+                                       every slot's copy was known.
 =======================  ============  ========================================
 
 A decision with the first flag in mid-slot is taken while ``decision_ready``
@@ -414,15 +456,13 @@ Coverage
 --------
 
 All runs together must reach 90% of the RTL's lines and branches. They reach
-every line and every branch but two, which are excluded in the sign-off
-configuration:
+every line and every branch but one, which is excluded in the sign-off
+configuration. The ``reset_sync`` bypass is reached by the core reset pulse
+that ``+test=seeds`` gives with ``scan_mode`` high.
 
 =============================  ===============================================
 Branch                         Why no functional run reaches it
 =============================  ===============================================
-``reset_sync``, ``scan_mode``  ``scan_mode`` is 0 in the functional mode. The
-bypass                         scan shift simulation of the netlists checks
-                               the bypass.
 ``symbol_sequencer``,          A step run takes 16 x 21 = 336 cycles after a
 ``SEND_STEPS`` with            decision or after word 0 of a seed set. The
 ``steps_ready`` low            sequencer enters ``SEND_STEPS`` at least 512
@@ -514,6 +554,48 @@ reset in mid-run included, and none exists:
 A mutant that the proof settles is replaced by another, so a run may list
 only some of these.
 
+The top's second draw (``--seed 2``) left five survivors at first, and the
+top testbench caught 26 of its 30 mutants and 19 of the 20 in control logic.
+``+test=seeds`` now catches the two registers without their reset, which
+gives 28 of 30. On any edge within a reset each of them loads its reset
+value, so they show only after a core reset pulse between two edges with
+``scan_mode`` high. The other three remain, for the reasons below:
+
+``symbol_sequencer``: ``decision_allowed`` without reset
+  Caught by ``+test=seeds``. The pulse comes while the port is open for
+  decision 2 and no decision is offered. The register keeps its 1, and
+  ``decision_ready`` rises on the third edge after the pulse, for one cycle,
+  with no seed set.
+
+``sample_router``: ``out_level`` of the return arm without reset
+  Caught by ``+test=seeds``, with the same pulse. The arm keeps the partitions'
+  alive level and the busy flag of field 1 for one edge, so the mid-slot
+  sample word offered on that edge is taken as held at a field start. STATUS
+  then reads the overrun bit.
+
+``tracker_top``: the enable of ``u_configuration_gate`` inverted
+  No run can catch it. The partitions' copy of CONTROL and MODULATION is then
+  clocked on every edge but the one after the copy is taken, so it takes each
+  new copy one edge late. The copy is taken with word 0 of a seed set, and no
+  pass starts before the other 255 words have arrived, at least 1,020 cycles
+  later.
+
+``sram_sp_512x64``: the read enable stuck at 1 (``u_sample_0`` of ``u_pair0``)
+  No run can catch it. A write then also puts the written word on the
+  macro's output. The sample buffer takes the output only on the edge after
+  a read, and a read never shares a cycle with a write, so no write comes
+  between a read and the register that takes its data.
+
+``snapshot_buffer``: ``set_start`` inverted in the reserve count (``u_pair2``)
+  No check that the documents support can catch it. The count then steps on
+  almost every cycle, and ``status_set_free`` of this partition is low one
+  cycle in eight. The sequencer takes the AND of the four partitions, whose
+  rings stay in step, so the other three still hold decisions back while the
+  ring is full. The only change at the ports is that ``decision_ready`` opens
+  one cycle later in most symbols. The documents bound that time only by the
+  latency of 1,300 cycles and the busy time of 1,440, and both stay at 1,066
+  cycles in ``+test=workload`` with the fault.
+
 The partition's sign-off draws its mutants from the partition's RTL and
 judges them with the partition testbench alone. The ``tap_store`` mutant
 above fails ``+test=resets`` there, which sends seed beats without the first
@@ -525,7 +607,7 @@ register differs only where its input has a different reset state. With
 ``scan_mode`` high the raw reset reaches the flops directly, and a pulse
 between two edges leaves the register as it was. ``+test=resets`` holds one
 such pulse while the stream drains a full ring. These mutants of the
-partition's draw had survived its testbench:
+partition's usual draw had survived its testbench:
 
 ``snapshot_buffer``: ``emit_low_q`` without reset
   Caught by ``+test=resets``. The reset comes while the port shows the
@@ -559,3 +641,43 @@ partition's draw had survived its testbench:
   of a symbol have fixed lengths. The reset is the only input that acts
   between edges, and it clears the entry in both versions. No sequence at the
   ports therefore reads the entry in the half cycle in which they differ.
+
+You get a second draw with the sign-off option ``--seed 2``. The partition
+testbench catches these numbers of mutants in the two draws:
+
+==============  ========  =======================
+Draw            Caught    Caught in control logic
+==============  ========  =======================
+usual           27 of 30  19 of 20
+``--seed 2``    28 of 30  19 of 20
+==============  ========  =======================
+
+The usual draw gives 26 of 30 in a run where the proof of ``error_chip_q``
+does not finish, as given above.
+
+The three survivors of the second draw change an output only for a sequence
+that the top never sends. The check's proof allows any inputs, so it does not
+settle them, and no run can catch them:
+
+``code_window``: the pass select of ``preload_valid`` inverted at position 15 or 22
+  No run can catch it. The draw holds both positions. At position 15 of the
+  working window, pass 0 then loads the valid bit of window position 23 in
+  place of 15, and pass 1 that of 15 in place of 23. At position 22 the two
+  are window positions 30 and 22. After a clear or a reset the valid bits
+  are high from position ``31 - k`` to 30, where ``k`` is the number of chip
+  beats since then, the first beat of kind 1 included. Positions 15 and 23
+  differ only while ``k`` is 8 to 15, and positions 22 and 30 only while it
+  is 1 to 8. The top sends all 16 chip beats of a symbol, each of the same
+  kind, before its start, so every pass begins with ``k`` of 16 or more and
+  the two bits equal. A symbol whose first 8 chip beats had kind 0 and the
+  others kind 1 would change tap 0 of symbol 0 with either mutant.
+
+``pass_control``: ``busy_q`` stuck at 0 in the start condition
+  No run can catch it. A start is then taken while the passes run, and
+  restarts them. ``busy_q`` falls on the edge that raises ``status_done``,
+  and a start acts one edge after the port samples it, so only a start
+  sampled before that edge meets the changed condition. The top sends the
+  chips of a symbol only while the partition is idle and its start after
+  them, so no start comes before the done pulse of the symbol before. The
+  assertion in the RTL that a start comes while the passes are idle fails
+  such a run on the correct RTL as well.

@@ -170,7 +170,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
        seeds_held_since = cycle;
        seed_complete_cycle = cycle;
        $display("seed set complete at cycle %0d", cycle);
-@@ -563,6 +596,13 @@
+@@ -565,6 +598,13 @@
      set_tag[sets_accepted % SET_SLOTS] = decision_tag;
      set_symbol[sets_accepted % SET_SLOTS] = symbol;
      set_needed[sets_accepted % SET_SLOTS] = needed;
@@ -184,7 +184,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      set_accept[sets_accepted % SET_SLOTS] = cycle;
      set_rise[sets_accepted % SET_SLOTS] = -1;
      rise_set = sets_accepted;
-@@ -581,6 +621,26 @@
+@@ -583,6 +623,26 @@
      end
    endtask
  
@@ -211,7 +211,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
    // tap words against the model
    task automatic monitor_taps();
      int set;
-@@ -599,6 +659,7 @@
+@@ -601,6 +661,7 @@
      set = sets_done % SET_SLOTS;
      tag = set_tag[set];
      got = {tap_last, tap_data};
@@ -219,7 +219,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      if (words_in_set == 0 && set_needed[set] >= 0 && samples_done_index < set_needed[set])
        fail($sformatf("tap word 0 of symbol %0d sent before sample word %0d was accepted (last %0d)", set_symbol[set],
                       set_needed[set], samples_done_index));
-@@ -685,6 +746,9 @@
+@@ -694,6 +755,9 @@
        seed_state = SEEDS_WAIT;
        seed_word = 0;
        seed_sets_since_reset = 0;
@@ -229,7 +229,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
        next_symbol = 0;
        awaiting_rise = 1'b0;
        sticky_expected = '0;
-@@ -826,7 +890,7 @@
+@@ -835,7 +899,7 @@
    function automatic logic [31:0] register_mask(input logic [15:0] address);
      if (address == ADDR_CONTROL)
        return 32'h0000_0001;
@@ -238,7 +238,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
        return 32'h0000_FFFF;
      if (address >= ADDR_USER0 && address < ADDR_USER0 + 16'h40 && address[1:0] == 2'b00)
        return 32'h007F_FFFF;
-@@ -849,6 +913,8 @@
+@@ -858,6 +922,8 @@
      cfg_addr = address;
      cfg_wdata = data;
      cfg_req = 1'b1;
@@ -247,7 +247,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      status_symbol_at_request = next_symbol;
      status_must_at_request = '0;
      for (int i = 1; i < 4; i++)
-@@ -899,6 +965,7 @@
+@@ -908,6 +974,7 @@
  
    // keep the expected register contents after an acknowledged write
    task automatic note_write(input logic [15:0] address, input logic [31:0] data);
@@ -255,7 +255,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      if (address == ADDR_STATUS) begin
        sticky_expected &= ~data[3:0];
        if (data[0]) begin
-@@ -919,6 +986,8 @@
+@@ -928,6 +995,8 @@
    function automatic logic [31:0] expected_register(input logic [15:0] address);
      if (address == ADDR_ID)
        return ID_VALUE;
@@ -264,7 +264,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      if (register_mask(address) != 0)
        return shadow[address[7:2]];
      return 32'h0;
-@@ -1177,9 +1246,11 @@
+@@ -1245,9 +1314,11 @@
      start_streams();
      segment0_sets = decision_count;
  
@@ -277,7 +277,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
  
      // keep mid-slot words to resend after the reset
      for (int i = 0; i < 6; i++) begin
-@@ -1227,6 +1298,8 @@
+@@ -1295,6 +1366,8 @@
          reg_check(ADDR_MODULATION, "after the core reset");
          reg_check(ADDR_STEP, "after the core reset");
          reg_check(ADDR_SCRAMBLE, "after the core reset");
@@ -286,7 +286,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
          reg_check(ADDR_USER0, "after the core reset");
          reg_check(ADDR_MIDAMBLE0 + 16'hC, "after the core reset");
        end
-@@ -1265,6 +1338,10 @@
+@@ -1333,6 +1406,10 @@
      section("traffic");
      start_streams();
  
@@ -297,7 +297,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      // reset after the acknowledge of a write
      wait_sets(3);
      section("register-clock reset during an acknowledged write");
-@@ -1313,6 +1390,8 @@
+@@ -1381,6 +1458,8 @@
      reg_check(ADDR_MODULATION, "kept over the register-clock reset");
      reg_check(ADDR_STEP, "kept over the register-clock reset");
      reg_check(ADDR_SCRAMBLE, "kept over the register-clock reset");
@@ -306,7 +306,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      for (int u = 0; u < 16; u++)
        reg_check(ADDR_USER0 + 16'(4 * u), "kept over the register-clock reset");
      for (int i = 0; i < 4; i++)
-@@ -1334,16 +1413,20 @@
+@@ -1402,16 +1481,20 @@
      reg_check(ADDR_MODULATION, "reset value");
      reg_check(ADDR_STEP, "reset value");
      reg_check(ADDR_SCRAMBLE, "reset value");
@@ -329,7 +329,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      reg_check(16'h003C, "unmapped");
      reg_check(16'h0090, "unmapped");
      reg_check(16'h0100, "unmapped");
-@@ -1361,10 +1444,13 @@
+@@ -1429,10 +1512,13 @@
      reg_check(ADDR_USER0 + 16'h3C, "all ones");
      reg_write(ADDR_MIDAMBLE0 + 16'h8, 32'hFFFF_FFFF);
      reg_check(ADDR_MIDAMBLE0 + 16'h8, "all ones");
@@ -343,7 +343,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
  
      load_segment(0);
      apply_registers(1'b1);
-@@ -1418,6 +1504,8 @@
+@@ -1486,6 +1572,8 @@
      reg_check(ADDR_STEP, "written during traffic");
      reg_write(ADDR_SCRAMBLE, ~shadow[ADDR_SCRAMBLE[7:2]]);
      reg_check(ADDR_SCRAMBLE, "written during traffic");
@@ -352,7 +352,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      for (int u = 0; u < 16; u++) begin
        reg_write(ADDR_USER0 + 16'(4 * u), shadow[ADDR_USER0[7:2] + u] ^ 32'h0055_3C3C);
        reg_check(ADDR_USER0 + 16'(4 * u), "written during traffic");
-@@ -1542,6 +1630,61 @@
+@@ -1610,6 +1698,61 @@
      $display("largest latency %0d cycles, largest busy time %0d cycles", max_latency, max_busy);
    endtask
  
@@ -414,7 +414,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
    // run selection
    int seed = 1;
    string release_name;
-@@ -1573,6 +1716,7 @@
+@@ -1641,6 +1784,7 @@
        "two_slots": case_name = "two_slots";
        "reset_core": case_name = "reset_core";
        "restart": case_name = "restart";
@@ -422,7 +422,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      $display("test %s on case %s, seed %0d, core clock %0.3f ns, CHIPS_PER_PASS %0d", test_name, case_name, seed,
-@@ -1596,6 +1740,7 @@
+@@ -1664,6 +1808,7 @@
        "reset_reg": run_reset_reg();
        "registers": run_registers();
        "restart": run_restart();

@@ -351,11 +351,6 @@ lib = { slow = "build/antenna_pair/eco/abstract/antenna_pair_slow.lib", typical 
 
 # branches that no functional run can reach
 [[coverage.exclude]]
-module = "reset_sync"
-text = ["scan_mode ? rst_in_n : second_stage"]
-reason = "scan_mode is 0 in the functional mode, and the scan shift simulation of the netlists checks the bypass"
-
-[[coverage.exclude]]
 module = "symbol_sequencer"
 text = ["if (steps_ready) begin"]
 reason = "a step run takes 16 x 21 = 336 cycles from a decision or from word 0 of a seed set, and the sequencer enters SEND_STEPS at least 512 pass cycles after the decision or 1,020 cycles after word 0, when steps_ready is always high"
