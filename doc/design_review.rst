@@ -132,3 +132,123 @@ architecture gets the same review.
      - Every window position carries a valid bit; an invalid chip
        contributes nothing in reconstruction or update.
      - Model test on symbol 0; every case compares symbol 0 with the model.
+
+Releases after 1.0
+------------------
+
+The plan for releases after 1.0 (release 1.1's change, the packaging of
+releases as patches and ECO scripts, and release 1.2's metal-only change) got
+the same review, in two parts. Rows R9 to R13 came from reviewing the plan
+of release 1.2 against the routed 1.1 layout's record. Rows E1 to E7 came from
+a reviewer who had no part in either release and was given only the
+requirements and the plan. Release 1.1's change was reviewed only after 1.1
+had been built and signed off, so its rows did not shape it; none of them
+found a fault in 1.1 itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - Only the patch's nets are meant to change, but the router moves
+       neighbouring nets of a routed database on its own (at 1.1 the top
+       rerouted 1,590 nets), which would fail a frozen layer and could move
+       a clock trunk.
+     - high
+     - Every net outside the patch is held as special wiring in a scratch
+       session from the DEF, only the patch's nets are routed there, and
+       their wiring is spliced into the patched DEF. A tapped net keeps its
+       wiring and gains a branch.
+     - ``[frozen]`` with ``base_layers`` and ``layers`` in the 1.2
+       configuration; the ``nets_rerouted`` goal at the patch's 45 nets; the
+       clock trunk check on the 1.2 layout.
+   * - R10
+     - A 1.2 ECO started from 1.1's pre-finish database would run the finish
+       steps again and resize and move the port driver ``output8411``.
+     - medium
+     - Release 1.2 starts from 1.1's final database and runs only routing,
+       the checks and the GDS stream.
+     - 1.2 frozen figures: 0 added, removed, moved and resized.
+   * - R11
+     - Reusing the top's 1.1 ECO script for 1.2 adds cells, or, if edited,
+       changes 1.1's scripts and reruns 1.1.
+     - medium
+     - One ECO script per level and release with its own make stamp; new
+       procedures in a new file; 1.1's scripts unchanged.
+     - ``make release RELEASE=1.1`` equal to its record after 1.2.
+   * - R12
+     - A STATUS select from the address alone sets ``read_hold[4]`` on a
+       STATUS write, so the write reads back 0x10 instead of 0.
+     - medium
+     - The hold term enters the read path ahead of the write-zero logic,
+       at an input of the read multiplexer's bit 4, from an existing net that
+       decodes 0x0014 (found in 1.1's routed netlist by evaluating net
+       functions).
+     - ``+test=hold``: a STATUS write with a hold in use reads 0;
+       equivalence with the 1.2 synthesis.
+   * - R13
+     - With CONTROL at 0 (8 users), a leftover ``ADAPT_HOLD`` bit 8 to 15
+       makes bit 4 read 1 although no tap is held.
+     - low
+     - The specification counts all 16 copy bits in both configurations.
+     - ``+test=hold``, segment 1: 8 users with only bit 8 set reads 1.
+   * - E1
+     - A select that ORs into ``read_hold[4]``'s data after its load enable
+       would load the hold bit in the cycle after a write, or change the
+       held read data while the register clock samples it.
+     - high
+     - No fault in the design: ``read_hold`` is clocked only through its
+       clock gate on an access, and the patch enters the read data ahead of
+       the write-zero logic.
+     - Equivalence with the 1.2 synthesis; ``+test=hold`` STATUS write with
+       a hold in use; the crossings check of the top.
+   * - E2
+     - A select built from the address bits needs 31 to 33 two-input
+       functions, over the planned 22, and a partial decode would alias.
+     - medium
+     - The 1.1 netlist already holds the full 0x0014 decode, so the patch
+       takes 16 spares in four islands (15 for the OR and the select, one
+       for the join).
+     - The stage's mapping report; equivalence with the 1.2 synthesis.
+   * - E3
+     - A tapped net or a tie net held as special wiring would short or
+       block the new pin, and the rerouted count would miss them.
+     - medium
+     - The tie nets of the used spares and the REVISION nets are routed
+       again as patch nets; each tapped net keeps its wiring with a gap at
+       one anchor where its branch joins; the patch's count names all 45.
+     - LVS of the 1.2 top; the frozen comparison's ``nets_rerouted``.
+   * - E4
+     - Metal fill crossed by the patch's wires would break spacing or
+       density.
+     - medium
+     - No release has metal fill (an open item of the project), so nothing
+       is crossed; the kit's density rules are not run.
+     - DRC of the 1.2 GDS with the main and extra rules.
+   * - E5
+     - A GDS writer that stamps the date in its headers would make every
+       rebuild on a later day differ from its record.
+     - medium
+     - No fault: the stream writes zero dates in the library and structure
+       headers (read in the 1.1 GDS).
+     - ``make release`` for 1.0, 1.1 and 1.2 on a later day than their
+       records.
+   * - E6
+     - A NAND2 made from an o21ai moves an input to a low tie that already
+       drives 8 inputs.
+     - low
+     - The mapping checks the fanout of each tie net that it adds a load
+       to, and the sign-off's fanout check covers every tie net.
+     - The electrical check of the 1.2 sign-off.
+   * - E7
+     - With 8 users and ``ADAPT_HOLD`` 0x0100 left over, bit 4 reads 1
+       although no tap is held.
+     - low
+     - As specified (R13): the interface states that a leftover 1 in bits
+       15:8 reads as a hold with 8 users.
+     - ``+test=hold``, segment 1.

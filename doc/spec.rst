@@ -420,6 +420,20 @@ The share counts each level's cells without fill and decap (30,458 and
 cell within 100 um, so it takes three, and its share is 3.6% against the
 partition's 2.4%.
 
+Release 1.2 takes 16 of the top's spares, in islands 9, 31, 32 and 54 near
+the register block, and changes only Metal1 to Metal3 and their vias. The
+OR of the 16 ``ADAPT_HOLD`` copy bits is a tree of NOR and NAND functions
+(an ``o21ai`` or ``a21oi`` with a tied input serves as a NOR2 or NAND2). An
+``a21oi`` at its root ANDs it with an existing net that decodes address
+0x0014, and a ``mux2`` used as an AND with an inverted input puts the term
+into bit 4 of the read multiplexer, ahead of the gate that zeroes the read
+data of a write. The two REVISION bits trade their ties: bit 0 takes bit 1's
+low tie and bit 1 takes bit 0's high tie. Each of the two tie cells then
+keeps a load, where moving each bit to its own pair's other tie would leave
+two ties without a connection and give two unconnected ones their first,
+which the frozen comparison counts as cells removed and added. The four
+islands keep 32 of their 48 cells, and the other 65 islands are untouched.
+
 Clocking
 --------
 

@@ -107,7 +107,7 @@ checks-test:
 	  tests/test_clock_trunk.py tests/test_flat_timing.py tests/test_scan_shift.py tests/test_reset_unknown.py \
 	  tests/test_signoff_summary.py tests/test_strict_antenna.py \
 	  tests/test_power_reports.py tests/test_views.py tests/test_liberty_compare.py \
-	  tests/test_eco_patch.py tests/test_frozen_except.py
+	  tests/test_eco_patch.py tests/test_frozen_except.py tests/test_eco_spare_map.py tests/test_def_splice.py
 
 # Whole sign-off of the newest release, partition first
 #
