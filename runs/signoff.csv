@@ -14,21 +14,6 @@ antenna_pair,setup_slack_ns,0.720611
 antenna_pair,synth_cells,23818
 antenna_pair,timed_endpoints,29159
 antenna_pair,wire_length_um,1.79387e+06
-tracker_top,bench_latency_cycles,1066
-tracker_top,bench_symbol_cycles,1066
-tracker_top,cell_area_um2,666422
-tracker_top,core_area_um2,1.26422e+06
-tracker_top,die_area_um2,8.51131e+06
-tracker_top,excepted_endpoints,246
-tracker_top,exceptions,14
-tracker_top,hold_slack_ns,0.03389
-tracker_top,max_delays_ns,41.23
-tracker_top,period_ns,8.68
-tracker_top,power_mw,127.944
-tracker_top,setup_slack_ns,2.01346
-tracker_top,synth_cells,14130
-tracker_top,timed_endpoints,35108
-tracker_top,wire_length_um,2.29184e+06
 antenna_pair-1.1,bench_latency_cycles,1039
 antenna_pair-1.1,bench_symbol_cycles,1035
 antenna_pair-1.1,cell_area_um2,618444
@@ -44,6 +29,21 @@ antenna_pair-1.1,setup_slack_ns,0.720386
 antenna_pair-1.1,synth_cells,23818
 antenna_pair-1.1,timed_endpoints,29159
 antenna_pair-1.1,wire_length_um,1.80133e+06
+tracker_top,bench_latency_cycles,1066
+tracker_top,bench_symbol_cycles,1066
+tracker_top,cell_area_um2,666422
+tracker_top,core_area_um2,1.26422e+06
+tracker_top,die_area_um2,8.51131e+06
+tracker_top,excepted_endpoints,246
+tracker_top,exceptions,14
+tracker_top,hold_slack_ns,0.03389
+tracker_top,max_delays_ns,41.23
+tracker_top,period_ns,8.68
+tracker_top,power_mw,127.944
+tracker_top,setup_slack_ns,2.01346
+tracker_top,synth_cells,14130
+tracker_top,timed_endpoints,35108
+tracker_top,wire_length_um,2.29184e+06
 tracker_top-1.1,bench_latency_cycles,1066
 tracker_top-1.1,bench_symbol_cycles,1066
 tracker_top-1.1,cell_area_um2,681768
@@ -59,3 +59,18 @@ tracker_top-1.1,setup_slack_ns,2.01194
 tracker_top-1.1,synth_cells,14206
 tracker_top-1.1,timed_endpoints,35270
 tracker_top-1.1,wire_length_um,2.34109e+06
+tracker_top-1.2,bench_latency_cycles,1066
+tracker_top-1.2,bench_symbol_cycles,1066
+tracker_top-1.2,cell_area_um2,681768
+tracker_top-1.2,core_area_um2,1.26422e+06
+tracker_top-1.2,die_area_um2,8.51131e+06
+tracker_top-1.2,excepted_endpoints,246
+tracker_top-1.2,exceptions,14
+tracker_top-1.2,hold_slack_ns,0.03388
+tracker_top-1.2,max_delays_ns,41.23
+tracker_top-1.2,period_ns,8.68
+tracker_top-1.2,power_mw,127.958
+tracker_top-1.2,setup_slack_ns,2.01183
+tracker_top-1.2,synth_cells,14213
+tracker_top-1.2,timed_endpoints,35270
+tracker_top-1.2,wire_length_um,2.34372e+06
