@@ -286,7 +286,8 @@ Chain    Flops       Per partition  Top                                Output cl
                                     latch, 88 ``reg_clk`` flops
 =======  ==========  =============  =================================  ============
 
-Release 1.1 adds 32 ``core_clk`` flops at the top (ADAPT_HOLD and its copy).
+Release 1.2 adds no flop, so its chains are those of release 1.1. Release 1.1
+adds 32 ``core_clk`` flops at the top (ADAPT_HOLD and its copy).
 Each joins one of chains 0 to 6 between the two flops of the top's segment
 where it adds the least wire, at most six to a chain, so that those chains
 stay within six flops of each other and no flop is sent across the die.
@@ -328,7 +329,7 @@ Each level's timing views are compared with the layout's own port timing
 the median slews and loads of its pins in the routed top. The top is timed as
 you would drive it, each port on the clock that its constraints name: the
 slews that ``sg13g2_buf_4`` gives at the slow corner (0.040 ns at the median
-data input, 0.23 ns at the clock pins) and 10 fF of load. On the release 1.1
+data input, 0.23 ns at the clock pins) and 10 fF of load. On the release 1.2
 build the largest differences are:
 
 ======  ===========================  ========================================
@@ -336,7 +337,7 @@ Corner  ``antenna_pair``             ``tracker_top``
 ======  ===========================  ========================================
 slow    -1.1 ps, ``tap_data[7]``,    -5.3 ps, ``reg_rst_n`` recovery against
         early clock to output        ``reg_clk``
-typ     -1.6 ps, ``tap_data[7]``,    -4.8 ps, ``reg_rst_n`` recovery
+typ     -1.6 ps, ``tap_data[7]``,    -4.8 ps, ``cfg_wdata[7]`` setup
         early clock to output
 fast    -1.2 ps, ``status_done``,    -5.2 ps, ``reg_rst_n`` recovery
         early clock to output

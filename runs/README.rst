@@ -210,6 +210,32 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 0
      - 618,444 / 681,768
      - `Release 1.1 <2026-12-23-release-1.1.rst>`_
+   * - S7
+     - ``9978ea4``
+     - both
+     - release 1.2: clean build in a fresh clone, ``make signoff`` with
+       ``--record``, building releases 1.0, 1.1 and 1.2 in order; the
+       partition on its 1.1 configuration, the top's metal-only ECO on its
+       1.2 configuration; every own check: SIGNOFF PASS at both levels
+     - +0.720 / +2.012
+     - 0
+     - +0.086 / +0.034
+     - 0
+     - 0
+     - 618,444 / 681,768
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - R3
+     - ``9978ea4``
+     - both
+     - ``signoff run --release`` on S7's build: partition SIGNOFF PASS (31 passed),
+       top SIGNOFF PASS (32 passed)
+     - +0.720 / +2.012
+     - 0
+     - +0.086 / +0.034
+     - 0
+     - 0
+     - 618,444 / 681,768
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
 
 RTL freeze
 ----------
@@ -228,3 +254,8 @@ Release 1.1 changed the top's RTL at ``a9a770f`` on a change request for the
 released 1.0 layout (the adaptation hold and the revision register); the
 record is
 `Release 1.1 <2026-12-23-release-1.1.rst>`_.
+
+Release 1.2 added ``STATUS`` bit 4 and ``REVISION`` 0x12 on a change request
+for the released 1.1 layout, as a patch in ``eco/1.2`` and a metal-only
+change; ``rtl/`` holds release 1.0's RTL again. The record is
+`Release 1.2 <2026-12-23-release-1.2.rst>`_.
