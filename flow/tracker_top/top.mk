@@ -162,7 +162,7 @@ $(TOP_ECO)/routed.png: $(TOP_ECO)/final.gds flow/lib/picture.tcl
 # the ECO's own cells in the frozen check's except list, from the stage's reports
 .PHONY: tracker_top-frozen-list
 tracker_top-frozen-list: $(TOP_ECO)/final.gds
-	python3 scripts/frozen_except.py --config signoff/tracker_top.toml \
+	python3 scripts/frozen_except.py --config signoff/eco/1.1/tracker_top.toml \
 	  --names $(TOP_ECO)/reports/removed.txt $(TOP_ECO)/reports/moved.txt
 
 # picture of the top's strip after the ECO: the patch, its new registers and the spares in colour
