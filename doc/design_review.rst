@@ -252,3 +252,84 @@ found a fault in 1.1 itself.
      - As specified (R13): the interface states that a leftover 1 in bits
        15:8 reads as a hold with 8 users.
      - ``+test=hold``, segment 1.
+
+Release 2.0
+-----------
+
+Rows R14 to R18 came from reviewing the plan of release 2.0, the 128 MHz
+grade, before it was built. Each fix is in the plan and in the specification
+or the constraints, and the test or run that covers it is one of the 2.0
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Current rises by about 11% at 128 MHz on the grid of release 1.0. An
+       element above 90% of half the DC limit at 1.2, or a drop above 0.675%
+       in a partition, would fail only at the final sign-off, when no change
+       of the grid is allowed.
+     - low
+     - No fault at the measured figures: at 1.2 the worst elements carry
+       19.9% (partition) and 23.6% (top) of half the DC limit, and the drop
+       is 0.613% against 2%. The plan gives these figures and lets an
+       element over 90% at the power of 2.0 be widened in place, with the
+       Metal5 tracks that it takes counted.
+     - Drop and current-density checks at 1.25 times the measured peak of
+       2.0; the 2.0 record gives the ratio to 1.2.
+   * - R15
+     - Useful skew delays a read-data flop's clock by about 0.2 ns. Its scan
+       input from a neighbouring chain flop with an undelayed clock (Q to SI
+       about 0.1 ns at the fast corner, 0.05 ns uncertainty) then reads about
+       -0.15 ns of hold, which only shift mode times and functional hold
+       repair never sees. The plan had named the wrong path, the next stage.
+     - medium
+     - The hazard is corrected in the constraints: delaying a clock takes
+       hold margin from every path into the flop. Hold is repaired after the
+       clock tree in both modes, or the chains keep flops with delayed
+       clocks together.
+     - Shift-mode hold at the fast corner in the 2.0 sign-off; scan shift
+       simulation on the 2.0 netlists.
+   * - R16
+     - The release order was one line, but the grades split after 1.2. A
+       later 1.3 applied in release order would enter the rebuild of 2.0
+       and change its checksums, a 2.1 would sit on the patches of 2.0, and
+       signing off only the newest release leaves one grade unchecked.
+     - medium
+     - Each release names its base release in ``eco/<release>/``. Make
+       applies patches and takes frozen databases along that chain.
+       ``make signoff`` signs off the newest release and
+       ``make signoff RELEASE=x.y`` the newest of the other grade.
+     - ``make release`` for 1.0, 1.1, 1.2 and 2.0 equal to their records.
+   * - R17
+     - Release 2.0 needs steps that 1.0 lacks (spare islands before
+       detailed placement, skew settings) and new boundary budgets. Putting
+       them in 1.0's stage scripts or constraints changes frozen scripts, a
+       wrong release guard places islands in 1.0, whose GDS then differs,
+       and one period variable per level cannot serve 8.68 ns and 7.8125 ns
+       in one build.
+     - medium
+     - The scripts and constraints of 1.0 stay byte for byte where they
+       can. Release 2.0 has its own constraint files and settings per
+       level, and its extra steps are scripts of their own, selected by
+       release. A script that every release runs may change only where it
+       leaves what 1.0 to 1.2 build unchanged.
+     - ``make release RELEASE=1.0``, 1.1 and 1.2 equal to their records
+       before 2.0 lands.
+   * - R18
+     - Releases 1.2 and 2.0 would both read ``REVISION`` 0x12, although 2.0
+       may carry RTL patches and timing that 1.2 lacks. Software could not
+       work around a fault of one grade alone, and the next 1.x value, 0x13,
+       would collide with a metal change of 2.0.
+     - low
+     - ``REVISION`` reads 0x20 in 2.0 (0x1N for the 115.2 MHz line, 0x2N
+       for 128 MHz), set by an RTL patch of 2.0. The bench patch of 2.0
+       replaces the expected value, so the check is no looser.
+     - The top bench's ``REVISION`` check at 0x20 on the 2.0 RTL and
+       netlists.

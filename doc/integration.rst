@@ -5,8 +5,34 @@ Lijiang-CTR integration guide
 SG13G2. It holds its own logic, four copies of the partition ``antenna_pair``
 and 16 SRAM macros. You connect it through 693 signal pins on its west, east
 and south edges and ten TopMetal2 supply taps on its north and south edges,
-and you clock it with ``core_clk`` (115.2 MHz) and ``reg_clk`` (30.72 MHz).
-The ports and their protocols are given in the interface description.
+and you clock it with ``core_clk`` and ``reg_clk``. The ports and their
+protocols are given in the interface description.
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same function, pins, outline
+and supply taps. They differ only in the frequency of ``core_clk``:
+
+=========  ========  ===================  ===================  ==========
+Grade      Release   ``core_clk``         ``reg_clk``          REVISION
+=========  ========  ===================  ===================  ==========
+115.2 MHz  1.2       115.2 MHz, 8.68 ns   30.72 MHz, 32.55 ns  0x12
+128 MHz    2.0       128 MHz, 7.8125 ns   30.72 MHz, 32.55 ns  0x20
+=========  ========  ===================  ===================  ==========
+
+Both grades run at 1.28 Mchip/s, with 90 core cycles a chip at 115.2 MHz and
+100 at 128 MHz. The latency and busy-time bounds are counted in cycles, so in
+the 128 MHz grade the last tap word of a symbol leaves within 10.16 us of the
+decision, against 11.28 us in the 115.2 MHz grade. The port budgets are the
+same in ns in both grades.
+
+Software tells the grades apart by the ``REVISION`` register. Its major digit
+names the line: 0x1N is a 115.2 MHz release and 0x2N a 128 MHz release. A
+workaround for a fault of one grade can therefore be keyed on that digit and
+leave the other grade alone. You must use the views of the release that
+matches your clock, because the two grades are separate layouts and each is
+timed only at its own period.
 
 Views
 -----
@@ -136,6 +162,9 @@ Clock         Corner  Insertion delay   Skew      Run
 ``reg_clk``   fast    0.459 ns          0.035 ns  S5, flat timing
 ============  ======  ================  ========  ===============================
 
+These figures were measured on the 115.2 MHz layout. The limits of 5.1 ns of
+insertion delay and 0.7 ns of skew hold in both grades.
+
 Resets
 ------
 
@@ -173,18 +202,19 @@ directions of its interface, so a ready output is budgeted like its data.
 Every minimum delay is 0. The time left inside is the period less the budget
 and the 0.25 ns setup uncertainty.
 
-=====================  ==============================  ============  ======  ===========
-Interface              Ports                           Clock         Budget  Left inside
-=====================  ==============================  ============  ======  ===========
-samples                ``sample_*``                    ``core_clk``  4.4 ns  4.03 ns
-seeds                  ``seed_*``                      ``core_clk``  4.4 ns  4.03 ns
-decisions              ``decision_*``                  ``core_clk``  3.1 ns  5.33 ns
-tap output             ``tap_*``                       ``core_clk``  3.1 ns  5.33 ns
-register port          ``cfg_*``                       ``reg_clk``   14 ns   18.3 ns
-scan                   ``scan_in[7:0]``,               ``core_clk``  2.5 ns  5.93 ns
+=====================  ==============================  ============  ======  ============  ============
+Interface              Ports                           Clock         Budget  Left inside   Left inside
+                                                                             at 115.2 MHz  at 128 MHz
+=====================  ==============================  ============  ======  ============  ============
+samples                ``sample_*``                    ``core_clk``  4.4 ns  4.03 ns       3.16 ns
+seeds                  ``seed_*``                      ``core_clk``  4.4 ns  4.03 ns       3.16 ns
+decisions              ``decision_*``                  ``core_clk``  3.1 ns  5.33 ns       4.46 ns
+tap output             ``tap_*``                       ``core_clk``  3.1 ns  5.33 ns       4.46 ns
+register port          ``cfg_*``                       ``reg_clk``   14 ns   18.3 ns       18.3 ns
+scan                   ``scan_in[7:0]``,               ``core_clk``  2.5 ns  5.93 ns       5.06 ns
                        ``scan_out[6:0]``
-scan, end of chain 7   ``scan_out[7]``                 ``reg_clk``   2.5 ns  29.8 ns
-=====================  ==============================  ============  ======  ===========
+scan, end of chain 7   ``scan_out[7]``                 ``reg_clk``   2.5 ns  29.8 ns       29.8 ns
+=====================  ==============================  ============  ======  ============  ============
 
 ``scan_en`` and ``scan_mode`` are constants in each mode and have no budget,
 and the resets have only the bound given under Resets. The scan budgets

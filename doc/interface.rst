@@ -12,7 +12,9 @@ Top-level ports
 =====================  =====  ===  ==========================================
 Port                   Width  Dir  Meaning
 =====================  =====  ===  ==========================================
-``core_clk``           1      in   core clock, 115.2 MHz
+``core_clk``           1      in   core clock, 115.2 MHz in releases 1.x
+                                   (8.68 ns), 128 MHz in releases 2.x
+                                   (7.8125 ns)
 ``core_rst_n``         1      in   core reset, active low, asynchronous
 ``reg_clk``            1      in   register clock, 30.72 MHz
 ``reg_rst_n``          1      in   register reset, active low, asynchronous
@@ -172,8 +174,9 @@ Address    Name          Reset   Fields
                                  step is broadcast as 0 (specification,
                                  section Step sizes); bits 15:0
 0x001C     REVISION      fixed   read only: bits 7:4 major and bits 3:0
-                                 minor release, 0x11 in release 1.1 and
-                                 0x12 in release 1.2; writes are ignored
+                                 minor release, 0x11 in release 1.1,
+                                 0x12 in release 1.2 and 0x20 in release
+                                 2.0; writes are ignored
 0x0040     USER0         0x0     bits 15:0: channelization code of user
  + 4u                            ``u``; bits 22:16: midamble shift ``K_u``
 0x0080     MIDAMBLE0     0x0     basic midamble code bits 31:0; MIDAMBLE1
@@ -190,8 +193,10 @@ started; a register-clock reset keeps both. REVISION is wired from tie cells
 and is the same in every reset state: each of its eight bits has a pair of
 tie cells, one high and one low, side by side near the read path, with only
 one of them connected, so that a later release can change the value in metal
-alone. Status bits are set and cleared in the same cycle in
-the core domain; setting wins.
+alone. The major digit tells the speed grades apart: 0x1N is the 115.2 MHz
+line and 0x2N the 128 MHz line. A fault of one grade can therefore be worked
+around in software without touching the other. Status bits are set and
+cleared in the same cycle in the core domain; setting wins.
 
 STATUS bit 4 (hold in use, from release 1.2) is 1 while the copy of
 ADAPT_HOLD that the tracker works from is not 0. ADAPT_HOLD itself reads back

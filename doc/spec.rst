@@ -8,22 +8,26 @@ hard QPSK or 16QAM decisions one symbol at a time, and the tracker updates
 every tap after each symbol with a normalized LMS step, so that the detector
 has symbol n's channel before it decides symbol n+1.
 
-The design is built in IHP SG13G2 at 115.2 MHz as one top level,
-``tracker_top``, and four copies of one hardened partition, ``antenna_pair``.
-Each partition owns two antennas and their 256 live taps. The top spreads each
-decision word with every user's codes, derives the per-user step sizes and
-broadcasts both to the four partitions. Each partition rebuilds the received
-chips from its taps, forms the error against its buffered samples and updates
-its taps.
+The design is built in IHP SG13G2 as one top level, ``tracker_top``, and four
+copies of one hardened partition, ``antenna_pair``. Each partition owns two
+antennas and their 256 live taps. The top spreads each decision word with
+every user's codes, derives the per-user step sizes and broadcasts both to the
+four partitions. Each partition rebuilds the received chips from its taps,
+forms the error against its buffered samples and updates its taps. The design
+comes in two speed grades of the same function: 115.2 MHz, 90 core cycles a
+chip, and 128 MHz, 100 cycles a chip, for receivers whose clock generator runs
+at 100 times the chip rate (section Speed grades and releases).
 
-This document describes release 1.2. Release 1.1 added the adaptation hold
-(section Step sizes) and the ``REVISION`` register, both taken into the routed
-1.0 layout by an engineering change order (ECO) at the top, and spare cells
-at both levels for later metal-only changes (sections Partition floorplan and
-Top floorplan). Release 1.2 adds ``STATUS`` bit 4, hold in use, made in metal
-alone from the top's spare cells on the final 1.1 layout (section Spare
-cells); the partition is that of release 1.1. ``REVISION`` reads the release:
-0x12.
+This document describes releases 1.2 and 2.0. Release 1.1 added the adaptation
+hold (section Step sizes) and the ``REVISION`` register, both taken into the
+routed 1.0 layout by an engineering change order (ECO) at the top, and spare
+cells at both levels for later metal-only changes (sections Partition
+floorplan and Top floorplan). Release 1.2 adds ``STATUS`` bit 4, hold in use,
+made in metal alone from the top's spare cells on the final 1.1 layout
+(section Spare cells); the partition is that of release 1.1. Release 2.0 is
+the 128 MHz grade. It has the function of release 1.2 and is implemented again
+at both levels at the faster clock. ``REVISION`` reads the release: 0x12 in
+release 1.2 and 0x20 in release 2.0.
 
 The ports, registers and transfer rules are in the interface description
 (``doc/interface.rst``). This document gives the arithmetic, the sequencing,
@@ -32,17 +36,19 @@ the floorplan and the clocking.
 Slot and symbol timing
 ----------------------
 
-=====================  ==========================================
+=====================  ==============================================
 Item                   Value
-=====================  ==========================================
-Core clock             115.2 MHz, 8.68 ns, 90 cycles a chip
-Spreading factor       16 chips a symbol, 1,440 cycles a symbol
+=====================  ==============================================
+Chip rate              1.28 Mchip/s
+Core clock, 115.2 MHz  8.68 ns, 90 cycles a chip, 1,440 a symbol
+Core clock, 128 MHz    7.8125 ns, 100 cycles a chip, 1,600 a symbol
+Spreading factor       16 chips a symbol
 Slot                   864 chips: data field 1 (352), midamble
                        (144), data field 2 (352), guard (16)
 Symbols a slot         44, numbered 0 to 43; 0 to 21 in field 1
 User configurations    16 users with 8 taps, or 8 users with 16
 Taps                   128 per antenna, 256 per partition
-=====================  ==========================================
+=====================  ==============================================
 
 Chip ``n`` of a slot is written to the sample memories as follows. Field 1
 chips (0 to 351) go to ``u_sample_0`` at address ``n``. Midamble chips (352 to
@@ -281,6 +287,18 @@ last tap word sent, with ``tap_ready`` high) and 1,440 cycles of busy time per
 symbol. At ``P`` = 16 the passes take 2 x 256 cycles. The testbench reports
 both figures as ``FIGURE latency_cycles`` and ``FIGURE symbol_cycles``.
 
+Both bounds are counted in cycles and hold in both speed grades. The RTL has
+no symbol timer, so nothing in it follows the clock rate. The time that the
+bounds allow therefore differs between the grades:
+
+=======================  ===========================  ===========================
+Bound                    115.2 MHz                    128 MHz
+=======================  ===========================  ===========================
+Latency, 1,300 cycles    11.28 us                     10.16 us
+Busy time, 1,440 cycles  12.50 us, 1,440 of the       11.25 us, 1,440 of the
+                         1,440 cycles of a symbol     1,600 cycles of a symbol
+=======================  ===========================  ===========================
+
 Resets
 ------
 
@@ -485,7 +503,7 @@ and TopMetal1 and Metal5 straps over the strip and the channels.
 
 Static drop is limited to 2% of the supply at 1.25 times the peak power.
 Drop is linear in current, so that is 1.6% at the peak workload's power,
-shared as 1.0% at the top and 0.6% in each partition. Current at 1.25 times
+split as 1.0% at the top and 0.6% in each partition. Current at 1.25 times
 peak must stay under half of the technology LEF's DC limit in every stripe,
 ring and via, for fifteen years at 110 C junction.
 
@@ -529,3 +547,49 @@ Chain   Flops  In each        In the top
                               ``reg_clk``
 ======  =====  =============  ===================================
 
+Speed grades and releases
+-------------------------
+
+The two speed grades differ only in the period of ``core_clk``. Every other
+figure holds in the same units in both: ``reg_clk`` at 32.55 ns, scan shift at
+40 ns, the port budgets in ns, the clock's insertion delay and skew limits,
+the static drop and current limits at 1.25 times the grade's own peak power,
+the clock trunk, the outline and the partition's floorplan. The boundary
+budget between the top and a partition is derived again for each period
+(constraints, section Partition boundary).
+
+From release 1.2 on the releases form two lines, 1.x at 115.2 MHz and 2.x at
+128 MHz. Each release names its base release, and a release holds only the
+changes on its own chain of base releases. A later 1.3 would build on 1.2 and
+never enter 2.0, and a 2.1 would build on 2.0.
+
+=======  =========  ============  ==========  ================================
+Release  Grade      Base release  REVISION    Made by
+=======  =========  ============  ==========  ================================
+1.0      115.2 MHz  none          none        full implementation
+1.1      115.2 MHz  1.0           0x11        ECO on the routed 1.0 layout of
+                                              both levels
+1.2      115.2 MHz  1.1           0x12        metal-only change at the top
+2.0      128 MHz    1.2           0x20        full implementation of both
+                                              levels from the 1.2 RTL
+=======  =========  ============  ==========  ================================
+
+The major digit of ``REVISION`` names the line, 0x1N for 115.2 MHz and 0x2N
+for 128 MHz, so software can tell the grades apart and work around a fault of
+one grade alone. Release 2.0 changes the value by a patch of the RTL.
+
+Release 2.0 is not an ECO. Both levels are implemented again from the 1.2 RTL
+on the outline, macro placement, pin placement, grid, supply taps and trunk
+route of release 1.0. The spare islands of release 1.1, with the same cells
+and every logic cell within 100 um of one, are placed as part of the
+implementation before detailed placement, so that release 2.0 can take a
+metal-only change later.
+
+Dynamic power rises with the clock, by about 11%, so the static drop and the
+current density are computed again at 1.25 times the peak power of release
+2.0, and the top's analysis takes the measured power of the 2.0 partition. The
+grid of release 1.0 is kept. At release 1.2 the worst elements carried 19.9%
+(partition) and 23.6% (top) of half the DC limit, and the worst drop was
+0.613% against the 2% limit. An element over 90% at the power of release 2.0
+would be widened in place, and the Metal5 tracks that it takes would be
+counted.
