@@ -23,7 +23,7 @@ check-flat-timing:
 	  FLAT_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PAIR_NETLIST)" \
 	  FLAT_TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/$$spef.spef \
 	  FLAT_PARTITION_SPEF=$(CHECK_PAIR_RUN)/parasitics/$$spef.spef \
-	  FLAT_SDC=constraints/tracker_top/$$mode.sdc FLAT_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.txt \
+	  FLAT_SDC=$(CHECK_CONSTRAINTS)/tracker_top/$$mode.sdc FLAT_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.txt \
 	  $(CHECK_LAYOUT_TOOL) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 \
 	    || grep -h "^flat timing: ERROR\|^\[ERROR\|^Error" $(CHECKS)/flat_timing/$${mode}_$$corner.log; \
 	done; done
@@ -53,3 +53,19 @@ check-reset-unknown:
 	@rm -f $(CHECK_RESULTS)/*.reset_unknown
 	python3 -B scripts/reset_unknown.py $(foreach source,$(CHECK_RTL) $(CHECK_MEMORY_MODELS) $(CHECK_CELL_MODELS),--source $(source)) \
 	  --simulator "$(CHECK_RTL_SIMULATOR)" --work $(CHECKS)/reset_unknown --result $(CHECK_RESULTS)/tracker_top.reset_unknown
+
+# Slack of the record's path groups across both levels, a session per corner
+.PHONY: path-report
+path-report:
+	@mkdir -p $(CHECKS)/paths
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=$(CHECK_SLOW_SPEF);; fast) spef=$(CHECK_FAST_SPEF);; esac; \
+	  PATH_CORNER=$$corner PATH_TOP=tracker_top PATH_PARTITION=antenna_pair \
+	  PATH_NETLISTS="$(CHECK_TOP_NETLIST) $(CHECK_PAIR_NETLIST)" \
+	  PATH_TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/$$spef.spef PATH_PARTITION_SPEF=$(CHECK_PAIR_RUN)/parasitics/$$spef.spef \
+	  PATH_SDC=$(CHECK_CONSTRAINTS)/tracker_top/func.sdc PATH_GROUPS=scripts/path_groups.tcl \
+	  PATH_REPORT=$(CHECKS)/paths/func_$$corner.txt \
+	  $(CHECK_LAYOUT_TOOL) scripts/path_slack.tcl > $(CHECKS)/paths/func_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS)/paths/func_$$corner.log; exit 1; }; \
+	  cat $(CHECKS)/paths/func_$$corner.txt; \
+	done

@@ -4,7 +4,6 @@ PDK_ROOT ?= /opt/pdk
 SIM_MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TEST ?= workload
 SEED ?= 1
-CORE_PERIOD_NS ?= 8.68
 
 # SIM_RELEASE=x.y runs a later release's patched copy of the sources
 SIM_RELEASE ?=
@@ -12,7 +11,11 @@ SIM_TREE := $(if $(SIM_RELEASE),$(call release_tree,$(SIM_RELEASE))/)
 SIM_DESIGN := $(if $(SIM_RELEASE),$(RELEASE_ROOT)/$(SIM_RELEASE)/design.json)
 SIM_PLUSARGS := $(if $(SIM_RELEASE),+release=$(SIM_RELEASE))
 SIM := build/bench$(if $(SIM_RELEASE),/$(SIM_RELEASE))
-SIM_TESTS = $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)".*/\1/p' $(SIM_TREE)design.json)
+SIM_TESTS = $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)[" ].*/\1/p' $(SIM_TREE)design.json)
+
+# the core period of the release's bench runs, 8.68 ns where they name none
+SIM_RUN_PERIOD = $(firstword $(shell sed -n 's/.*+period_ns=\([0-9.]*\).*/\1/p' $(SIM_TREE)design.json) 8.68)
+CORE_PERIOD_NS ?= $(SIM_RUN_PERIOD)
 
 SIM_RTL = $(SIM_TREE)rtl/common/tracker_pkg.sv $(filter-out %/tracker_pkg.sv,$(sort $(wildcard $(SIM_TREE)rtl/common/*.sv))) \
   $(sort $(wildcard $(SIM_TREE)rtl/antenna_pair/*.sv)) $(sort $(wildcard $(SIM_TREE)rtl/top/*.sv))

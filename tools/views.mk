@@ -13,8 +13,9 @@ VIEW_LIBRARY := flow/lib/design.tcl flow/lib/finish.tcl flow/lib/views.tcl tools
 # and constraints are taken here from the command line or given alike.
 VIEW_PAIR := $(or $(RELEASE_PAIR),build/antenna_pair)
 VIEW_TOP := $(or $(RELEASE_TOP),build/tracker_top)
-VIEW_PAIR_MODES := $(or $(PAIR_SDC),constraints/antenna_pair/func.sdc) $(or $(PAIR_SHIFT_SDC),constraints/antenna_pair/shift.sdc)
-VIEW_TOP_MODES := $(or $(TOP_SDC),constraints/tracker_top/func.sdc) $(or $(TOP_SHIFT_SDC),constraints/tracker_top/shift.sdc)
+VIEW_CONSTRAINTS := $(or $(RELEASE_CONSTRAINTS_$(RELEASE)),constraints)
+VIEW_PAIR_MODES := $(or $(PAIR_SDC),$(VIEW_CONSTRAINTS)/antenna_pair/func.sdc) $(or $(PAIR_SHIFT_SDC),$(VIEW_CONSTRAINTS)/antenna_pair/shift.sdc)
+VIEW_TOP_MODES := $(or $(TOP_SDC),$(VIEW_CONSTRAINTS)/tracker_top/func.sdc) $(or $(TOP_SHIFT_SDC),$(VIEW_CONSTRAINTS)/tracker_top/shift.sdc)
 VIEW_PARTITION_VIEWS := $(VIEW_PAIR)/abstract
 
 .PHONY: views views-test antenna_pair-views tracker_top-views
