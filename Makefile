@@ -23,16 +23,24 @@ comma := ,
 # Releases
 #
 # Release 1.0 is the frozen design: rtl/, the flow and signoff/*.toml rebuild
-# and judge it. Each later release is an ECO on the layouts of the release
-# before it. Its RTL, model, case and bench changes are patches in eco/, which
-# are applied in release order to a copy of the sources under build/release,
-# and it has its own sign-off configurations in signoff/eco. RELEASE picks the
-# release that `make release` rebuilds and compares with its record in
-# runs/releases, and that `make views` writes; the sign-off and the checks
-# judge the newest.
-RELEASES := 1.0 1.1 1.2
+# and judge it. Every later release names its base release in eco/<release>/base,
+# and the releases form two speed grades from 1.2: 1.x at 115.2 MHz and 2.x at
+# 128 MHz. A release's RTL, model, case and bench changes are patches in eco/,
+# which are applied along its chain of base releases to a copy of the sources
+# under build/release, and it has its own sign-off configurations. An ECO
+# release starts from the layouts of its base release; 2.0 is implemented again
+# from its copy of the sources with its own constraints and settings. RELEASE
+# picks the release that `make release` rebuilds and compares with its record
+# in runs/releases, that `make views` writes and that the sign-off and the
+# checks judge: the newest by default, or the newest of the other grade.
+RELEASES := 1.0 1.1 1.2 2.0
 RELEASE_NEWEST := $(lastword $(RELEASES))
 RELEASE ?= $(RELEASE_NEWEST)
+release_grade = $(firstword $(subst ., ,$(1)))
+RELEASE_GRADES_NEWEST := $(foreach grade,$(sort $(foreach release,$(RELEASES),$(call release_grade,$(release)))),\
+  $(lastword $(filter $(grade).%,$(RELEASES))))
+release_base = $(strip $(file <eco/$(1)/base))
+release_chain = $(if $(filter 1.0,$(1)),1.0,$(call release_chain,$(call release_base,$(1))) $(1))
 RELEASE_PAIR_1.0 := build/antenna_pair
 RELEASE_TOP_1.0 := build/tracker_top
 RELEASE_TARGETS_1.0 := antenna_pair-final antenna_pair-abstract tracker_top-final
@@ -42,12 +50,21 @@ RELEASE_TARGETS_1.1 := antenna_pair-eco antenna_pair-eco-abstract tracker_top-ec
 RELEASE_PAIR_1.2 := build/antenna_pair/eco
 RELEASE_TOP_1.2 := build/tracker_top/eco_1.2
 RELEASE_TARGETS_1.2 := antenna_pair-eco antenna_pair-eco-abstract tracker_top-eco-1.2
+RELEASE_PAIR_2.0 := build/2.0/antenna_pair
+RELEASE_TOP_2.0 := build/2.0/tracker_top
+RELEASE_TARGETS_2.0 := antenna_pair-2.0 tracker_top-2.0
+RELEASE_CONSTRAINTS_1.0 := constraints
+RELEASE_CONSTRAINTS_1.1 := constraints
+RELEASE_CONSTRAINTS_1.2 := constraints
+RELEASE_CONSTRAINTS_2.0 := constraints/2.0
 SIGNOFF_PAIR_CONFIG_1.0 := signoff/antenna_pair.toml
 SIGNOFF_TOP_CONFIG_1.0 := signoff/tracker_top.toml
 SIGNOFF_PAIR_CONFIG_1.1 := signoff/eco/1.1/antenna_pair.toml
 SIGNOFF_TOP_CONFIG_1.1 := signoff/eco/1.1/tracker_top.toml
 SIGNOFF_PAIR_CONFIG_1.2 := signoff/eco/1.1/antenna_pair.toml
 SIGNOFF_TOP_CONFIG_1.2 := signoff/eco/1.2/tracker_top.toml
+SIGNOFF_PAIR_CONFIG_2.0 := signoff/2.0/antenna_pair.toml
+SIGNOFF_TOP_CONFIG_2.0 := signoff/2.0/tracker_top.toml
 RELEASE_PAIR := $(RELEASE_PAIR_$(RELEASE))
 RELEASE_TOP := $(RELEASE_TOP_$(RELEASE))
 ifeq ($(RELEASE_PAIR),)
@@ -57,13 +74,12 @@ endif
 # Sources of a later release
 #
 # The copy holds the sources that a patch may change, with the patches of
-# every release up to this one applied in order. Its design file names the
+# every release of its chain applied in order. Its design files name the
 # copy's files, and its bench runs read the copy's cases.
 RELEASE_ROOT := build/release
 RELEASE_SOURCES = rtl tb model tests designs design.json
 release_tree = $(RELEASE_ROOT)/$(1)/tree
-RELEASE_PATCHES_1.1 := $(sort $(wildcard eco/1.1/*.patch))
-RELEASE_PATCHES_1.2 := $(RELEASE_PATCHES_1.1) $(sort $(wildcard eco/1.2/*.patch))
+release_patches = $(foreach release,$(filter-out 1.0,$(call release_chain,$(1))),$(sort $(wildcard eco/$(release)/*.patch)))
 release_source_files = $(shell find $(RELEASE_SOURCES) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 
 -include tools/flow.mk
@@ -92,23 +108,23 @@ FORCE:
 # Copy the sources of a later release and apply its patches
 define release_tree_rules
 $(call release_tree,$(1)).stamp: FORCE
-	$$(call stamp,$$(release_source_files) $(RELEASE_PATCHES_$(1)) scripts/release_design.py,$(1))
+	$$(call stamp,$$(release_source_files) $(call release_patches,$(1)) scripts/release_design.py,$(1))
 
 $(RELEASE_ROOT)/$(1)/design.json: $(call release_tree,$(1)).stamp
 	rm -rf $(call release_tree,$(1))
 	mkdir -p $(call release_tree,$(1))
 	cp -r $(RELEASE_SOURCES) $(call release_tree,$(1))/
 	find $(call release_tree,$(1)) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(RELEASE_PATCHES_$(1)); do \
+	for patch in $(call release_patches,$(1)); do \
 	  patch -p1 -s --no-backup-if-mismatch -d $(call release_tree,$(1)) < $$$$patch || exit 1; \
 	done
 	python3 -B scripts/release_design.py --tree $(call release_tree,$(1)) --release $(1) \
-	  --output $$@
+	  --output $$@ --pair-output $(RELEASE_ROOT)/$(1)/antenna_pair.json
 
 .PHONY: release-tree-$(1)
 release-tree-$(1): $(RELEASE_ROOT)/$(1)/design.json
 endef
-$(foreach release,1.1 1.2,$(eval $(call release_tree_rules,$(release))))
+$(foreach release,$(filter-out 1.0,$(RELEASES)),$(eval $(call release_tree_rules,$(release))))
 
 # Partition antenna_pair
 
@@ -255,14 +271,18 @@ equivalence: $(PAIR)/placed.odb
 
 -include flow/antenna_pair/eco.mk
 -include flow/tracker_top/top.mk
+-include flow/2.0/release.mk
 
 # Rebuild a release and compare its layouts with the record of the release
 RELEASE_RECORD = runs/releases/$(RELEASE)/layouts.sha256
 RELEASE_FILES = $(foreach level,$(RELEASE_PAIR) $(RELEASE_TOP),$(foreach kind,gds def v,$(level)/final.$(kind)))
 
-.PHONY: release release-record release-newest release-configs
+.PHONY: release release-record release-newest release-grades release-configs
 release-newest:
 	@echo $(RELEASE_NEWEST)
+
+release-grades:
+	@echo $(RELEASE_GRADES_NEWEST)
 
 release-configs:
 	@echo $(SIGNOFF_PAIR_CONFIG_$(RELEASE)) $(SIGNOFF_TOP_CONFIG_$(RELEASE))

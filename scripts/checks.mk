@@ -7,8 +7,11 @@ CHECK_RESULTS := $(CHECKS)/results
 CHECK_RELEASE ?= $(RELEASE)
 CHECK_PAIR_CONFIG := $(SIGNOFF_PAIR_CONFIG_$(CHECK_RELEASE))
 CHECK_TOP_CONFIG := $(SIGNOFF_TOP_CONFIG_$(CHECK_RELEASE))
-CHECK_PAIR_RUN ?= build/signoff/$(basename $(notdir $(CHECK_PAIR_CONFIG)))$(if $(findstring signoff/eco/,$(CHECK_PAIR_CONFIG)),-$(notdir $(patsubst %/,%,$(dir $(CHECK_PAIR_CONFIG)))))
-CHECK_TOP_RUN ?= build/signoff/$(basename $(notdir $(CHECK_TOP_CONFIG)))$(if $(findstring signoff/eco/,$(CHECK_TOP_CONFIG)),-$(notdir $(patsubst %/,%,$(dir $(CHECK_TOP_CONFIG)))))
+CHECK_CONSTRAINTS ?= $(RELEASE_CONSTRAINTS_$(CHECK_RELEASE))
+config_folder = $(patsubst %/,%,$(dir $(1)))
+check_run = build/signoff/$(basename $(notdir $(1)))$(if $(filter-out signoff,$(call config_folder,$(1))),-$(notdir $(call config_folder,$(1))))
+CHECK_PAIR_RUN ?= $(call check_run,$(CHECK_PAIR_CONFIG))
+CHECK_TOP_RUN ?= $(call check_run,$(CHECK_TOP_CONFIG))
 
 # final views of each level
 CHECK_PAIR_NETLIST ?= $(CHECK_PAIR_RUN)/layout/final.v

@@ -14,6 +14,27 @@ gds = "build/antenna_pair/eco/final.gds"
 start = "build/antenna_pair/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# what the ECO changed: its 744 spare cells, and the nets that their routes moved
+[[goal]]
+figure = "cells_added"
+max = 744
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 277
+
 [[mode]]
 name = "func"
 sdc = ["constraints/antenna_pair/func.sdc"]

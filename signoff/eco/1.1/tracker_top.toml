@@ -256,6 +256,28 @@ except = [
 ]
 # end ECO cells
 
+# what the ECO changed: the patch and its spares, the swept 1.0 cones, the
+# stronger port driver, and the nets that the router moved with them
+[[goal]]
+figure = "cells_added"
+max = 1261
+
+[[goal]]
+figure = "cells_removed"
+max = 236
+
+[[goal]]
+figure = "cells_moved"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1590
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tracker_top/func.sdc"]
