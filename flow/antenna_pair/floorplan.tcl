@@ -73,7 +73,11 @@ set excluded_area [expr {
   ($taps_width + $macro_halo) * ($taps_height + $macro_halo) +
   ($snapshot_width + 2 * $macro_halo) * ($snapshot_height + $macro_halo)
 }]
-set core_height [snap_up [expr {($cell_area / $utilization_target + $excluded_area) / $core_width}] $row_height]
+if {[info exists fixed_core_height]} {
+  set core_height $fixed_core_height
+} else {
+  set core_height [snap_up [expr {($cell_area / $utilization_target + $excluded_area) / $core_width}] $row_height]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells %.0f um2 with scan flops, die %.2f x %.2f um, core %.2f x %.2f um" \

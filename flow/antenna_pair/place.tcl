@@ -37,6 +37,13 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# steps of a later release ahead of the final legalization
+if {[info exists release_place_steps]} {
+  foreach step $release_place_steps {
+    source $step
+  }
+}
+
 # legalize
 global_connect
 detailed_placement

@@ -63,3 +63,8 @@ set antenna_margin 30
 set decap_cells {sg13g2_decap_8 0.035 sg13g2_decap_4 0.017}
 set decap_target_pf 50
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# settings of a later release, from the folder that make names
+if {[info exists ::env(FLOW_RELEASE_SETTINGS)]} {
+  source [file join $::env(FLOW_RELEASE_SETTINGS) $design.tcl]
+}

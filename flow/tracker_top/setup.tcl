@@ -82,3 +82,8 @@ set trunk_rounds 4
 # flow's extraction reads about a tenth less load than sign-off's
 set finish_port_sizes {sg13g2_buf_1 {0.24 sg13g2_buf_4} sg13g2_buf_2 {0.48 sg13g2_buf_4}}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# settings of a later release, from the folder that make names
+if {[info exists ::env(FLOW_RELEASE_SETTINGS)]} {
+  source [file join $::env(FLOW_RELEASE_SETTINGS) $design.tcl]
+}
