@@ -83,7 +83,7 @@ set report [open $::env(PATH_REPORT) w]
 puts $report [format "%-44s %-6s %9s  %s" group check slack_ns path]
 foreach {name options} $path_groups {
   foreach check {max min} {
-    set paths [eval [list find_timing_paths -path_delay $check -group_path_count 1 -path_group core_clk] $options]
+    set paths [eval [list find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack -path_group core_clk] $options]
     if {[llength $paths] == 0} {
       fail "group $name matches no $check path"
     }
