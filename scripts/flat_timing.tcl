@@ -2,59 +2,23 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/lib/design.tcl
+source $script_dir/flat_read.tcl
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set top $::env(FLAT_TOP)
 set partition $::env(FLAT_PARTITION)
 set report_file $::env(FLAT_REPORT)
-set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 proc fail {message} {
   puts "flat timing: ERROR: $message"
   exit 1
 }
 
-foreach file [concat $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_PARTITION_SPEF) $::env(FLAT_SDC)] {
-  if {![file isfile $file]} {
-    fail "$file is missing"
-  }
+if {![file isfile $::env(FLAT_SDC)]} {
+  fail "$::env(FLAT_SDC) is missing"
 }
-
-# Read the cells, the memories and every level's netlist
-read_timing $corner [lmap macro $memories {memory_liberty $macro $corner}]
-foreach netlist $::env(FLAT_NETLISTS) {
-  read_verilog $netlist
-}
-link_design $top
-
-# Read the top's parasitics, then each partition's under its instance
-#
-# The divider is set from each file, because the extractor may write another
-# one than the timer takes by default.
-proc read_parasitics {spef args} {
-  if {[catch {exec grep -m1 {^\*DIVIDER} $spef} line]} {
-    fail "$spef has no divider line"
-  }
-  set divider [lindex $line 1]
-  if {$divider ne "" && [info commands sta::set_path_divider] ne ""} {
-    sta::set_path_divider $divider
-  }
-  read_spef {*}$args $spef
-  if {[info commands sta::set_path_divider] ne ""} {
-    sta::set_path_divider /
-  }
-}
-
-read_parasitics $::env(FLAT_TOP_SPEF)
-set instances [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $partition"] {get_full_name $cell}]]
-if {[llength $instances] == 0} {
-  fail "no instance of $partition in $top"
-}
-foreach instance $instances {
-  puts "flat timing: parasitics of $instance"
-  read_parasitics $::env(FLAT_PARTITION_SPEF) -path $instance
-}
+set instances [read_flat $corner $top $partition $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_PARTITION_SPEF)]
 
 # Read the mode's constraints of the top with a built tree
 set ::clock_tree_built 1

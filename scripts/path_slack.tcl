@@ -2,44 +2,23 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/lib/design.tcl
+source $script_dir/flat_read.tcl
 
 set corner $::env(PATH_CORNER)
 set top $::env(PATH_TOP)
 set partition $::env(PATH_PARTITION)
-set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 proc fail {message} {
   puts "path slack: ERROR: $message"
   exit 1
 }
 
-foreach file [concat $::env(PATH_NETLISTS) $::env(PATH_TOP_SPEF) $::env(PATH_PARTITION_SPEF) $::env(PATH_SDC) $::env(PATH_GROUPS)] {
+foreach file [list $::env(PATH_SDC) $::env(PATH_GROUPS)] {
   if {![file isfile $file]} {
     fail "$file is missing"
   }
 }
-
-# read both levels flat with their parasitics
-read_timing $corner [lmap macro $memories {memory_liberty $macro $corner}]
-foreach netlist $::env(PATH_NETLISTS) {
-  read_verilog $netlist
-}
-link_design $top
-proc read_parasitics {spef args} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  if {$divider ne "" && [info commands sta::set_path_divider] ne ""} {
-    sta::set_path_divider $divider
-  }
-  read_spef {*}$args $spef
-  if {[info commands sta::set_path_divider] ne ""} {
-    sta::set_path_divider /
-  }
-}
-read_parasitics $::env(PATH_TOP_SPEF)
-set instances [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == $partition"] {get_full_name $cell}]]
-foreach instance $instances {
-  read_parasitics $::env(PATH_PARTITION_SPEF) -path $instance
-}
+set instances [read_flat $corner $top $partition $::env(PATH_NETLISTS) $::env(PATH_TOP_SPEF) $::env(PATH_PARTITION_SPEF)]
 set ::clock_tree_built 1
 read_sdc $::env(PATH_SDC)
 set_propagated_clock [all_clocks]
