@@ -29,6 +29,21 @@ antenna_pair-1.1,setup_slack_ns,0.720386
 antenna_pair-1.1,synth_cells,23818
 antenna_pair-1.1,timed_endpoints,29159
 antenna_pair-1.1,wire_length_um,1.80133e+06
+antenna_pair-2.0,bench_latency_cycles,1039
+antenna_pair-2.0,bench_symbol_cycles,1035
+antenna_pair-2.0,cell_area_um2,616040
+antenna_pair-2.0,core_area_um2,1.62947e+06
+antenna_pair-2.0,die_area_um2,1.65164e+06
+antenna_pair-2.0,excepted_endpoints,8
+antenna_pair-2.0,exceptions,7
+antenna_pair-2.0,hold_slack_ns,0.082476
+antenna_pair-2.0,max_delays_ns,7.8125
+antenna_pair-2.0,period_ns,7.8125
+antenna_pair-2.0,power_mw,33.5192
+antenna_pair-2.0,setup_slack_ns,0.127568
+antenna_pair-2.0,synth_cells,24266
+antenna_pair-2.0,timed_endpoints,29159
+antenna_pair-2.0,wire_length_um,1.80486e+06
 tracker_top,bench_latency_cycles,1066
 tracker_top,bench_symbol_cycles,1066
 tracker_top,cell_area_um2,666422
@@ -74,3 +89,18 @@ tracker_top-1.2,setup_slack_ns,2.01183
 tracker_top-1.2,synth_cells,14213
 tracker_top-1.2,timed_endpoints,35270
 tracker_top-1.2,wire_length_um,2.34372e+06
+tracker_top-2.0,bench_latency_cycles,1066
+tracker_top-2.0,bench_symbol_cycles,1066
+tracker_top-2.0,cell_area_um2,679148
+tracker_top-2.0,core_area_um2,1.26422e+06
+tracker_top-2.0,die_area_um2,8.51131e+06
+tracker_top-2.0,excepted_endpoints,246
+tracker_top-2.0,exceptions,14
+tracker_top-2.0,hold_slack_ns,0.051836
+tracker_top-2.0,max_delays_ns,40.3625
+tracker_top-2.0,period_ns,7.8125
+tracker_top-2.0,power_mw,143.076
+tracker_top-2.0,setup_slack_ns,1.37318
+tracker_top-2.0,synth_cells,14204
+tracker_top-2.0,timed_endpoints,35270
+tracker_top-2.0,wire_length_um,2.28898e+06
