@@ -693,26 +693,25 @@ removed or loosened. Built on the 1.2 RTL instead, the 2.0 testbench fails
 ``+test=registers``, ``+test=reset_core``, ``+test=reset_reg`` and
 ``+test=hold`` at their first ``REVISION`` read, which returns 0x12.
 
-The sign-off runs of the release's bench, coverage and mutant checks were made
-in ``build/eco20/signoff_top`` and ``build/eco20/signoff_pair``, with these
-figures:
+The figures of the clean build's whole sign-off of release 2.0 (run S8):
 
 ==========================  ===============  ===============
 Figure                      Top              Partition
 ==========================  ===============  ===============
 Latency, cycles             1,066            1,039
 Busy time a symbol, cycles  1,066            1,035
-Lines covered               1,062 of 1,062   504 of 504
-Branches covered            436 of 436       184 of 184
-Mutants caught              27 of 30         not run
-Control mutants caught      19 of 20         not run
-Simulation time             10.2 s           1.1 s
+Lines covered               100%             100%
+Branches covered            100%             100%
+Mutants caught              27 of 30         27 of 30
+Control mutants caught      19 of 20         19 of 20
 ==========================  ===============  ===============
 
 Both figures in cycles equal those of release 1.2, because the RTL has no
-symbol timer. The four survivors of the top's draw are those of releases 1.1
-and 1.2, given in section Mutants: ``window_chip_q`` without reset, bit 13 of
-the power update stuck at 0, the partition's ``seed_write`` stuck at 1 (its
+symbol timer. The partition's survivors are those of release 1.2 (the clock
+gate of chip 11's error entry with an inverted clock, ``window_chip_q`` never
+reset in two draws and ``error_write_q`` never reset). The four survivors of
+the top's draw are those of releases 1.1 and 1.2, given in section Mutants:
+``window_chip_q`` without reset, bit 13 of the power update stuck at 0, the partition's ``seed_write`` stuck at 1 (its
 ``seed_active_q`` loaded on every cycle) and the sequencer's seed condition
 inverted for ``beat``. The proof settles ``in_reset`` of the register block
 stuck at 0 as equivalent, and two registers without reset are set aside by

@@ -236,6 +236,70 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 0
      - 618,444 / 681,768
      - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - P20
+     - before ``547a583``
+     - both
+     - release 2.0 at 7.8125 ns, placement in the working build (flow
+       estimate, hold not repaired)
+     - +0.216 / +1.521
+     - 0
+     - not judged
+     - 0
+     - not run
+     - flow's design area 1,139,360 / 7,221,927
+     - `Release 2.0 <2026-12-23-release-2.0.rst>`_
+   * - W20
+     - ``6125d58``
+     - both
+     - release 2.0, working build, whole runs of both configurations: every
+       check passed but the record, which needs ``--record`` (and the top's
+       levels, which reads the partition's verdict)
+     - +0.128 / +1.373
+     - 0
+     - +0.082 / +0.052
+     - 0
+     - 0
+     - 616,040 / 679,148
+     - `Release 2.0 <2026-12-23-release-2.0.rst>`_
+   * - S8
+     - ``65ee18f``
+     - both
+     - release 2.0: clean build in a fresh clone, ``make signoff`` with
+       ``--record``, building releases 1.0 to 2.0; SIGNOFF PASS at both
+       levels; own checks pass but the clock trunk (4 misses at the top)
+     - +0.128 / +1.373
+     - 0
+     - +0.082 / +0.052
+     - 0
+     - 0
+     - 616,040 / 679,148
+     - `Release 2.0 <2026-12-23-release-2.0.rst>`_
+   * - R4
+     - ``65ee18f``
+     - both
+     - ``signoff run --release`` on S8's build: partition SIGNOFF PASS (29
+       passed), top SIGNOFF PASS (30 passed)
+     - +0.128 / +1.373
+     - 0
+     - +0.082 / +0.052
+     - 0
+     - 0
+     - 616,040 / 679,148
+     - `Release 2.0 <2026-12-23-release-2.0.rst>`_
+   * - S9
+     - ``65ee18f``
+     - both
+     - release 1.2 again: ``make signoff RELEASE=1.2`` in a second clean
+       clone, building releases 1.0 to 2.0 and signing off the partition's
+       1.1 and the top's 1.2 configurations: SIGNOFF PASS at both levels (30
+       and 31 passed), every own check passing
+     - +0.720 / +2.012
+     - 0
+     - +0.086 / +0.034
+     - 0
+     - 0
+     - 618,444 / 681,768
+     - `Release 1.2 <2026-12-23-release-1.2.rst>`_
 
 RTL freeze
 ----------
