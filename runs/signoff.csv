@@ -91,16 +91,16 @@ tracker_top-1.2,timed_endpoints,35270
 tracker_top-1.2,wire_length_um,2.34372e+06
 tracker_top-2.0,bench_latency_cycles,1066
 tracker_top-2.0,bench_symbol_cycles,1066
-tracker_top-2.0,cell_area_um2,679148
+tracker_top-2.0,cell_area_um2,678733
 tracker_top-2.0,core_area_um2,1.26422e+06
 tracker_top-2.0,die_area_um2,8.51131e+06
 tracker_top-2.0,excepted_endpoints,246
 tracker_top-2.0,exceptions,14
-tracker_top-2.0,hold_slack_ns,0.051836
+tracker_top-2.0,hold_slack_ns,0.061686
 tracker_top-2.0,max_delays_ns,40.3625
 tracker_top-2.0,period_ns,7.8125
-tracker_top-2.0,power_mw,143.076
-tracker_top-2.0,setup_slack_ns,1.37318
+tracker_top-2.0,power_mw,143.078
+tracker_top-2.0,setup_slack_ns,1.36614
 tracker_top-2.0,synth_cells,14204
 tracker_top-2.0,timed_endpoints,35270
-tracker_top-2.0,wire_length_um,2.28898e+06
+tracker_top-2.0,wire_length_um,2.29056e+06
