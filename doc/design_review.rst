@@ -282,7 +282,7 @@ build.
        element over 90% at the power of 2.0 be widened in place, with the
        Metal5 tracks that it takes counted.
      - Drop and current-density checks at 1.25 times the measured peak of
-       2.0; the 2.0 record gives the ratio to 1.2. Run S8: drop 0.677%
+       2.0; the 2.0 record gives the ratio to 1.2. Run S10: drop 0.677%
        (1.10 times 1.2's), worst elements 23.2% (partition) and 26.4% (top);
        no element widened.
    * - R15
@@ -297,8 +297,8 @@ build.
        clock tree in both modes, or the chains keep flops with delayed
        clocks together.
      - Shift-mode hold at the fast corner in the 2.0 sign-off; scan shift
-       simulation on the 2.0 netlists. Run S8: shift hold +0.082 ns
-       (partition) and +0.052 ns (top) at the fast corner, 8 of 8 chains
+       simulation on the 2.0 netlists. Run S10: shift hold +0.082 ns
+       (partition) and +0.062 ns (top) at the fast corner, 8 of 8 chains
        shifted at each level. Release 2.0 delays no clock for skew.
    * - R16
      - The release order was one line, but the grades split after 1.2. A
@@ -312,7 +312,8 @@ build.
        ``make signoff RELEASE=x.y`` the newest of the other grade.
      - ``make release`` for 1.0, 1.1, 1.2 and 2.0 equal to their records:
        all four in S8's clean build of ``65ee18f``, 2.0 rebuilt there from
-       an empty folder.
+       an empty folder; 1.0, 1.1 and 1.2 again in S10's clean build of
+       ``e8fe9ac``, whose 2.0 layouts are the new record.
    * - R17
      - Release 2.0 needs steps that 1.0 lacks (spare islands before
        detailed placement, skew settings) and new boundary budgets. Putting
@@ -328,7 +329,7 @@ build.
        leaves what 1.0 to 1.2 build unchanged.
      - ``make release RELEASE=1.0``, 1.1 and 1.2 equal to their records
        before 2.0 lands: in the working build with the hooks in place, and
-       again in S8's clean build.
+       again in the clean builds of S8 and S10.
    * - R18
      - Releases 1.2 and 2.0 would both read ``REVISION`` 0x12, although 2.0
        may carry RTL patches and timing that 1.2 lacks. Software could not
@@ -339,5 +340,5 @@ build.
        for 128 MHz), set by an RTL patch of 2.0. The bench patch of 2.0
        replaces the expected value, so the check is no looser.
      - The top bench's ``REVISION`` check at 0x20 on the 2.0 RTL and
-       netlists: bench and netlist simulation pass in S8, and the same
+       netlists: bench and netlist simulation pass in S8 and S10, and the same
        bench fails on the 1.2 RTL at its first ``REVISION`` read.

@@ -693,7 +693,8 @@ removed or loosened. Built on the 1.2 RTL instead, the 2.0 testbench fails
 ``+test=registers``, ``+test=reset_core``, ``+test=reset_reg`` and
 ``+test=hold`` at their first ``REVISION`` read, which returns 0x12.
 
-The figures of the clean build's whole sign-off of release 2.0 (run S8):
+The figures of the clean build's whole sign-off of release 2.0 (run S10;
+run S8 gave the same figures and survivors):
 
 ==========================  ===============  ===============
 Figure                      Top              Partition

@@ -10,9 +10,13 @@ islands of release 1.1 placed during placement. Release 1.2 stays the
 115.2 MHz part and rebuilds to its recorded bytes.
 
 Both levels were built from an empty build folder in a fresh clone of
-``65ee18f`` and signed off with ``make signoff SIGNOFF_FLAGS=--record`` (run
-S8), then with ``--release`` (run R4). The figures below are from those runs
-unless a row names another.
+``e8fe9ac`` and signed off with ``make signoff SIGNOFF_FLAGS=--record`` (run
+S10), then with ``--release`` (run R5). The figures below are from those runs
+unless a row names another. An earlier clean build of ``65ee18f`` (runs S8
+and R4) passed the sign-off command at both levels but failed the project's
+clock trunk check at the top; ``e8fe9ac`` changes only the top's clock
+balance steps in release 2.0's settings (see Clock tree below), so the
+partition of S10 is byte for byte that of S8.
 
 How the release is built
 ------------------------
@@ -30,8 +34,8 @@ legalization. The partition's floorplan takes a fixed core height from 2.0's
 settings, since the new synthesis has 0.8% more cell area and would
 otherwise have grown the outline by one row (963.90 um instead of 956.34 um).
 With these changes in place, ``make release`` rebuilt releases 1.0, 1.1 and
-1.2 equal to their records, in the working build and again in S8's clean
-build.
+1.2 equal to their records, in the working build and again in the clean
+builds of S8 and S10.
 
 Timing at placement and after
 -----------------------------
@@ -62,31 +66,34 @@ at +0.367 ns after routing.
 
 The same groups on the final layouts, from ``make path-report`` (flat, both
 levels with their extracted parasitics, functional mode), against release
-1.2 at 8.68 ns (S7's parasitics):
+1.2 at 8.68 ns (S7's parasitics), and for 2.0 on S10's parasitics:
 
 =============================================  ==========  ==========  ==========  ==========
 Group                                          Setup 1.2   Setup 2.0   Hold 1.2    Hold 2.0
                                                slow        slow        fast        fast
 =============================================  ==========  ==========  ==========  ==========
-every path                                     +0.720      +0.127      +0.034      +0.052
+every path                                     +0.720      +0.127      +0.034      +0.062
 ``stage_pass_q[3]`` to lane products           +0.720      +0.367      +0.601      +0.614
 single-port memory reads                       +1.293      +0.421      +2.125      +2.140
 two-port memory reads, live-tap loop           +2.415      +1.205      +1.722      +1.733
-broadcast into the partitions                  +6.247      +5.712      +0.189      +0.221
-top into the partitions                        +4.400      +3.467      +0.175      +0.181
-partitions to the top                          +5.675      +4.892      +0.260      +0.260
+broadcast into the partitions                  +6.247      +5.713      +0.189      +0.225
+top into the partitions                        +4.400      +3.527      +0.175      +0.186
+partitions to the top                          +5.675      +4.873      +0.260      +0.259
 =============================================  ==========  ==========  ==========  ==========
 
 The worst 2.0 path runs from the sample memory's read register to the error
 word (``read_data_q[1][33]`` to ``error_word_q[0]``). The single-port reads
 keep 0.42 ns of the plan's 0.84 ns for wire, setup and clock variation:
-on the worst read (``u_pair0``, ``u_sample_0`` ``A_DOUT[52]``) the scan
+on the worst read in S8 (``u_pair0``, ``u_sample_0`` ``A_DOUT[52]``; in S10
+the same pin of ``u_pair1``, at the same slack) the scan
 flop's setup takes 0.32 ns and a buffer on the data 0.12 ns, while the
 memory and the flop are clocked within 0.12 ns of each other (0.20 ns of
 that common-path pessimism is credited back). The boundary paths keep more than
-3.4 ns at both levels, so the 3.87 ns share of the top is not binding.
+3.5 ns at both levels, so the 3.87 ns share of the top is not binding.
+S8's top, before the balance change, gave the same figures within 0.06 ns
+(flat hold +0.052 ns, top into the partitions +3.467 ns).
 
-Sign-off slack of each level (S8, the level's own run with the partition
+Sign-off slack of each level (S10, the level's own run with the partition
 timed by its views at the top):
 
 ===================  ==================  ==================  ==================
@@ -94,14 +101,15 @@ Level, mode          Slow                Typical             Fast
 ===================  ==================  ==================  ==================
 partition, func      +0.128 / +0.235     +2.580 / +0.147     +3.028 / +0.082
 partition, shift     +18.143 / +0.235    +18.804 / +0.147    +19.180 / +0.082
-top, func            +1.373 / +0.225     +2.052 / +0.114     +2.403 / +0.052
-top, shift           +16.848 / +0.225    +17.844 / +0.114    +18.401 / +0.052
+top, func            +1.366 / +0.282     +2.056 / +0.148     +2.407 / +0.062
+top, shift           +16.867 / +0.282    +17.866 / +0.148    +18.425 / +0.062
 ===================  ==================  ==================  ==================
 
 Each cell gives setup / hold in ns. At 1.2 (S7) the partition read +0.720
-setup slow and +0.086 hold fast, the top +2.012 and +0.034. Hold was
+setup slow and +0.086 hold fast, the top +2.012 and +0.034; S8's top,
+before the balance change, read +1.373 and +0.052. Hold was
 repaired after the clock tree in both modes, and shift-mode hold at the fast
-corner is +0.082 in the partition and +0.052 at the top, so the scan-in
+corner is +0.082 in the partition and +0.062 at the top, so the scan-in
 paths that the review (R15) names hold without any clock being delayed.
 
 Runs
@@ -124,9 +132,19 @@ W20        ``6125d58``     working build, whole sign-off of both   +0.128    0  
                            levels: every check passed but the                       +0.052
                            record, which needs ``--record``
 S8         ``65ee18f``     clean build, ``make signoff`` with      +0.128    0      +0.082    0         0      616,040 / 679,148
-                           ``--record``                            +1.373           +0.052
+                           ``--record``; the clock trunk check     +1.373           +0.052
+                           failed (4 misses at the top)
 R4         ``65ee18f``     ``--release`` on S8's build             +0.128    0      +0.082    0         0      616,040 / 679,148
                                                                    +1.373           +0.052
+W21        ``e8fe9ac``     working build, top rebuilt, whole       +1.366    0      +0.062    0         0      678,733
+                           sign-off of the top: every check
+                           passed but levels, which reads W20's
+                           partition run (failed on its record)
+S10        ``e8fe9ac``     clean build, ``make signoff`` with      +0.128    0      +0.082    0         0      616,040 / 678,733
+                           ``--record``: SIGNOFF PASS at both      +1.366           +0.062
+                           levels, every own check passes
+R5         ``e8fe9ac``     ``--release`` on S10's build            +0.128    0      +0.082    0         0      616,040 / 678,733
+                                                                   +1.366           +0.062
 =========  ==============  ======================================  ========  =====  ========  ========  =====  =====================
 
 The flow's figures (marked) are its own estimates and its design area, the
@@ -138,7 +156,7 @@ Power, drop and current density
 -------------------------------
 
 =============================================  ==============  ==============  =======
-Figure                                         1.2 (S7)        2.0 (S8)        Ratio
+Figure                                         1.2 (S7)        2.0 (S10)       Ratio
 =============================================  ==============  ==============  =======
 partition power on its workload                29.96 mW        33.52 mW        1.119
 top power with four partitions                 127.96 mW       143.08 mW       1.118
@@ -152,38 +170,58 @@ worst current density, top                     23.6%           26.4%           1
 The top's configuration takes the 2.0 partition's measured 33.52 mW for each
 of its four partitions. Power rose by 12%, about what the clock gives. No
 element came near 90% of half the DC limit, so the grid of release 1.0 is
-kept unchanged, with no strap widened.
+kept unchanged, with no strap widened. S8's figures were the same to the
+digits shown.
 
 Clock tree, spares and the rest
 -------------------------------
 
 Flat timing over every register of every level gives ``core_clk`` insertion
-2.931 ns and skew 0.364 ns at the slow corner, 1.288 ns and 0.146 ns at the
+2.926 ns and skew 0.364 ns at the slow corner, 1.283 ns and 0.144 ns at the
 fast one (1.2: 2.887 ns and 0.355 ns slow); the limits are 5.1 ns and 0.7 ns.
-Flat setup is +0.127 ns and flat hold +0.052 ns. Scan shift passed through 8
+Flat setup is +0.127 ns and flat hold +0.062 ns. Scan shift passed through 8
 of 8 chains at each level (5,683 and 30,503 flops), no control output was
 unknown after reset (3,787 samples), and the stricter antenna deck found no
-marker on either final GDS (725 s and 1,503 s).
+marker on either final GDS (609 s and 1,358 s).
 
-The clock trunk check fails on the 2.0 top with 4 misses in 19 nets and 240
-vias::
+The clock trunk check passes on S10's top: 19 nets, 194 wires and 240 vias,
+every via from Metal4 up with two cuts and every wire at twice the minimum
+width. On S8's top (``65ee18f``) it failed with 4 misses in the same 19 nets
+and 240 vias::
 
   clock trunk: MISS core_clk_branch_delay_u_pair08872: via Via4_YX at (1663.68, 1354.92) has 1 cut, under 2
   clock trunk: MISS core_clk_branch_u_pair2: Metal4 wire (1668.00, 1013.67) to (1668.00, 1015.56) is 0.20 um wide, under 0.40 (tapered)
   clock trunk: MISS core_clk_centre: via Via4_YX at (1908.48, 1370.04) has 1 cut, under 2
   clock trunk: MISS core_clk_centre: via Via4_YX at (1785.60, 1187.76) has 1 cut, under 2
 
-The partitions' latency in 2.0 asks the balance for two delay cells a branch
-instead of one (-0.236 ns against the top's registers, then -0.119 and
--0.024 ns), and the second cells stand beside the centre trunk buffer. The
-route stage's trunk rounds then end after three cycles with three markers
-between trunk nets at triple spacing and one against a VSS strap on Metal5,
-and leave those vias single and that taper narrow. One attempt in the
-working build stopped the balance at one cell a branch (tolerance 0.12 ns):
-the centre then routed clean, but ``core_clk_trunk_0`` kept three single
-Via4 cuts against a VDD strap on Metal5, so the change was not kept. The
-sign-off command's own clock and routing checks pass on the layout; the
-trunk rule is the project's stricter one, and it stays open for 2.0.
+The 2.0 partition's tree is shorter, so the top delays each partition branch
+by about 0.24 ns to balance it against its own registers. In steps of one
+``sg13g2_buf_2`` (about 0.12 ns) the balance put two of them on each branch,
+abutting the branch repeater (-0.236 ns against the top's registers, then
+-0.119 and -0.024 ns). The route stage's trunk rounds then ended after three
+cycles with markers between those short trunk nets at triple spacing and one
+against a VSS strap on Metal5, and left the vias there single and one taper
+narrow. Three changes to the balance were tried, each from the same placed
+top, and judged on the routed layout by the trunk check:
+
+- A tolerance of 0.12 ns (one ``sg13g2_buf_2`` a branch, -0.119 ns) cleared
+  the centre, but ``core_clk_trunk_0`` kept three single Via4 cuts against a
+  VDD strap on Metal5. Not kept.
+- One ``sg13g2_dlygate4sd1_1`` a branch balanced within 0.004 ns at the slow
+  corner, but the router took ``core_clk_centre`` 29 um up to TopMetal1,
+  and the route stage stopped with an error where the trunk rounds found no
+  double cut for its TopVia1. Not kept: the trunk nets' layer range is a
+  preference that the router may leave, and the rounds double cuts only
+  between Metal4 and Metal5.
+- A ``sg13g2_buf_1`` step ahead of the ``sg13g2_buf_2`` one (one of each a
+  branch, -0.037 ns slow, -0.079 ns fast) routed with no marker left after
+  the first cycle and every via doubled. Kept, in release 2.0's top settings
+  (``e8fe9ac``).
+
+The kept cells still abut the branch repeater as the two ``sg13g2_buf_2``
+did, so nothing in the setting itself keeps their trunk nets clear; the
+trunk check on the routed layout is what shows that they are. The sign-off
+command's clock and routing checks passed on both layouts.
 
 The spare islands are those of release 1.1, planned on a legalized
 placement and fixed before the stage's final legalization, the tree and
@@ -209,13 +247,15 @@ What was not checked
 --------------------
 
 - Density rules were not run, since neither level has metal fill.
-- The release run leaves out the kit's extra DRC rules; S8 ran them on both
-  levels.
+- The release run leaves out the kit's extra DRC rules; S8 and S10 ran them
+  on both levels.
 - The top's signoff run times the partitions by their timing views; the
   flat timing check and the path report time them flat.
-- The clock trunk check fails on the 2.0 top (4 misses, above).
 - ``make signoff RELEASE=1.2`` on a second clean clone of ``65ee18f``
   (run S9) ended ``SIGNOFF PASS`` at both levels (30 and 31 passed) with
   every own check passing, the 1.1 partition configuration with its new
-  goals included. In S8's build, ``make release`` gave the recorded bytes of
-  1.0, 1.1 and 1.2, and of 2.0 rebuilt from an empty folder.
+  goals included. ``e8fe9ac`` changes no input of releases 1.0 to 1.2, and
+  it was not run again there. In S10's build, ``make release`` gave the
+  recorded bytes of 1.0, 1.1 and 1.2; its 2.0 layouts are the new record
+  (the partition's equal to S8's, the top's GDS ``26d8b1fb...`` in place of
+  ``92041e83...``).

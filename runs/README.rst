@@ -266,7 +266,8 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - both
      - release 2.0: clean build in a fresh clone, ``make signoff`` with
        ``--record``, building releases 1.0 to 2.0; SIGNOFF PASS at both
-       levels; own checks pass but the clock trunk (4 misses at the top)
+       levels; own checks pass but the clock trunk (4 misses at the top),
+       cleared in S10
      - +0.128 / +1.373
      - 0
      - +0.082 / +0.052
@@ -300,6 +301,47 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 0
      - 618,444 / 681,768
      - `Release 1.2 <2026-12-23-release-1.2.rst>`_
+   * - W21
+     - ``e8fe9ac``
+     - top
+     - release 2.0's top rebuilt in the working build with the new balance
+       steps, whole run of its configuration: every check passed but levels,
+       which reads W20's partition run (failed on its record); clock trunk
+       check 0 misses
+     - +1.366
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 678,733
+     - `Release 2.0 <2026-12-23-release-2.0.rst>`_
+   * - S10
+     - ``e8fe9ac``
+     - both
+     - release 2.0: clean build in a fresh clone, ``make signoff`` with
+       ``--record``, building releases 1.0 to 2.0; SIGNOFF PASS at both
+       levels (28 and 29 passed); every own check passes, the clock trunk
+       included
+     - +0.128 / +1.366
+     - 0
+     - +0.082 / +0.062
+     - 0
+     - 0
+     - 616,040 / 678,733
+     - `Release 2.0 <2026-12-23-release-2.0.rst>`_
+   * - R5
+     - ``e8fe9ac``
+     - both
+     - ``signoff run --release`` on S10's build: partition SIGNOFF PASS (29
+       passed), top SIGNOFF PASS (30 passed)
+     - +0.128 / +1.366
+     - 0
+     - +0.082 / +0.062
+     - 0
+     - 0
+     - 616,040 / 678,733
+     - `Release 2.0 <2026-12-23-release-2.0.rst>`_
+
 
 RTL freeze
 ----------
