@@ -125,7 +125,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@pgrep -f "[s]ignoff run" > /dev/null && echo "signoff: another sign-off run is active, see ps" || true
 	@rm -rf $(CHECK_RESULTS)
-	@mkdir -p $(CHECK_RESULTS)
+	+@mkdir -p $(CHECK_RESULTS)
 	@for level in antenna_pair tracker_top; do \
 	  case $$level in antenna_pair) targets="$(SIGNOFF_PAIR_TARGETS)";; tracker_top) targets="$(SIGNOFF_TOP_TARGETS)";; esac; \
 	  echo "signoff: building $$level: $$targets"; \
