@@ -437,4 +437,4 @@ The block is signed off as the README states, with these exceptions:
   SRAM macros, which are read as abstracts
 - scan capture, since only the functional and shift modes are timed, and the
   switching of ``scan_en``, which is a constant in both
-- every item that the README lists under Open
+- every open item that the release notes list

@@ -62,8 +62,6 @@ reason = "asserted asynchronously by the top and released through reset_sync"
 
 # The top feeds each rail where its TopMetal2 straps, 120 um apart, cross the
 # partition's TopMetal1 supply straps
-# The top feeds each rail where its TopMetal2 straps, 120 um apart, cross the
-# partition's TopMetal1 supply straps
 [power]
 sources.VDD = [
   ["TopMetal1", 40.0, 60.0], ["TopMetal1", 40.0, 180.0], ["TopMetal1", 40.0, 300.0], ["TopMetal1", 40.0, 420.0], ["TopMetal1", 40.0, 540.0], ["TopMetal1", 40.0, 660.0], ["TopMetal1", 40.0, 780.0],
