@@ -24,16 +24,21 @@ comma := ,
 #
 # Release 1.0 is the frozen design: rtl/, the flow and signoff/*.toml rebuild
 # and judge it. Every later release names its base release in eco/<release>/base,
-# and the releases form two speed grades from 1.2: 1.x at 115.2 MHz and 2.x at
-# 128 MHz. A release's RTL, model, case and bench changes are patches in eco/,
-# which are applied along its chain of base releases to a copy of the sources
-# under build/release, and it has its own sign-off configurations. An ECO
-# release starts from the layouts of its base release; 2.0 is implemented again
-# from its copy of the sources with its own constraints and settings. RELEASE
-# picks the release that `make release` rebuilds and compares with its record
-# in runs/releases, that `make views` writes and that the sign-off and the
-# checks judge: the newest by default, or the newest of the other grade.
-RELEASES := 1.0 1.1 1.2 2.0 3.0
+# and its RTL, model, case and bench changes are patches in eco/, which are
+# applied along its chain of base releases to a copy of the sources under
+# build/release. The delivered parts are 1.3 at 115.2 MHz, 2.1 at 128 MHz and
+# 3.1, the compact die at 128 MHz. Releases 2.0 and 3.0 implement both levels
+# with their own constraints and settings, and 1.3, 2.1 and 3.1 take the
+# partition of 2.0 or 3.0 and implement the top again from their own sources.
+# Releases 1.1 and 1.2 remain only as steps of the sources, since no delivered
+# layout is built from their ECOs. RELEASES lists the releases whose layouts
+# make builds, each grade's newest last. RELEASE picks the release that `make
+# release` rebuilds and compares with its record in runs/releases, that `make
+# views` writes and that the sign-off and the checks judge: the newest by
+# default, or the newest of another grade.
+RELEASES := 1.0 2.0 3.0 1.3 2.1 3.1
+RELEASES_DELIVERED := 1.3 2.1 3.1
+SOURCE_RELEASES := $(patsubst eco/%/base,%,$(wildcard eco/*/base))
 RELEASE_NEWEST := $(lastword $(RELEASES))
 RELEASE ?= $(RELEASE_NEWEST)
 release_grade = $(firstword $(subst ., ,$(1)))
@@ -44,34 +49,41 @@ release_chain = $(if $(filter 1.0,$(1)),1.0,$(call release_chain,$(call release_
 RELEASE_PAIR_1.0 := build/antenna_pair
 RELEASE_TOP_1.0 := build/tracker_top
 RELEASE_TARGETS_1.0 := antenna_pair-final antenna_pair-abstract tracker_top-final
-RELEASE_PAIR_1.1 := build/antenna_pair/eco
-RELEASE_TOP_1.1 := build/tracker_top/eco
-RELEASE_TARGETS_1.1 := antenna_pair-eco antenna_pair-eco-abstract tracker_top-eco
-RELEASE_PAIR_1.2 := build/antenna_pair/eco
-RELEASE_TOP_1.2 := build/tracker_top/eco_1.2
-RELEASE_TARGETS_1.2 := antenna_pair-eco antenna_pair-eco-abstract tracker_top-eco-1.2
 RELEASE_PAIR_2.0 := build/2.0/antenna_pair
 RELEASE_TOP_2.0 := build/2.0/tracker_top
 RELEASE_TARGETS_2.0 := antenna_pair-2.0 tracker_top-2.0
 RELEASE_PAIR_3.0 := build/3.0/antenna_pair
 RELEASE_TOP_3.0 := build/3.0/tracker_top
 RELEASE_TARGETS_3.0 := antenna_pair-3.0 tracker_top-3.0
+RELEASE_PAIR_1.3 := $(RELEASE_PAIR_2.0)
+RELEASE_TOP_1.3 := build/1.3/tracker_top
+RELEASE_TARGETS_1.3 := antenna_pair-2.0 tracker_top-1.3
+RELEASE_PAIR_2.1 := $(RELEASE_PAIR_2.0)
+RELEASE_TOP_2.1 := build/2.1/tracker_top
+RELEASE_TARGETS_2.1 := antenna_pair-2.0 tracker_top-2.1
+RELEASE_PAIR_3.1 := $(RELEASE_PAIR_3.0)
+RELEASE_TOP_3.1 := build/3.1/tracker_top
+RELEASE_TARGETS_3.1 := antenna_pair-3.0 tracker_top-3.1
 RELEASE_CONSTRAINTS_1.0 := constraints
-RELEASE_CONSTRAINTS_1.1 := constraints
-RELEASE_CONSTRAINTS_1.2 := constraints
 RELEASE_CONSTRAINTS_2.0 := constraints/2.0
 RELEASE_CONSTRAINTS_3.0 := constraints/2.0
+RELEASE_CONSTRAINTS_1.3 := constraints
+RELEASE_CONSTRAINTS_2.1 := constraints/2.0
+RELEASE_CONSTRAINTS_3.1 := constraints/2.0
 RELEASE_SETUP_FLOOR_3.0 := 0.10
+RELEASE_SETUP_FLOOR_3.1 := 0.10
 SIGNOFF_PAIR_CONFIG_1.0 := signoff/antenna_pair.toml
 SIGNOFF_TOP_CONFIG_1.0 := signoff/tracker_top.toml
-SIGNOFF_PAIR_CONFIG_1.1 := signoff/eco/1.1/antenna_pair.toml
-SIGNOFF_TOP_CONFIG_1.1 := signoff/eco/1.1/tracker_top.toml
-SIGNOFF_PAIR_CONFIG_1.2 := signoff/eco/1.1/antenna_pair.toml
-SIGNOFF_TOP_CONFIG_1.2 := signoff/eco/1.2/tracker_top.toml
 SIGNOFF_PAIR_CONFIG_2.0 := signoff/2.0/antenna_pair.toml
 SIGNOFF_TOP_CONFIG_2.0 := signoff/2.0/tracker_top.toml
 SIGNOFF_PAIR_CONFIG_3.0 := signoff/3.0/antenna_pair.toml
 SIGNOFF_TOP_CONFIG_3.0 := signoff/3.0/tracker_top.toml
+SIGNOFF_PAIR_CONFIG_1.3 := signoff/1.3/antenna_pair.toml
+SIGNOFF_TOP_CONFIG_1.3 := signoff/1.3/tracker_top.toml
+SIGNOFF_PAIR_CONFIG_2.1 := $(SIGNOFF_PAIR_CONFIG_2.0)
+SIGNOFF_TOP_CONFIG_2.1 := signoff/2.1/tracker_top.toml
+SIGNOFF_PAIR_CONFIG_3.1 := $(SIGNOFF_PAIR_CONFIG_3.0)
+SIGNOFF_TOP_CONFIG_3.1 := signoff/3.1/tracker_top.toml
 RELEASE_PAIR := $(RELEASE_PAIR_$(RELEASE))
 RELEASE_TOP := $(RELEASE_TOP_$(RELEASE))
 ifeq ($(RELEASE_PAIR),)
@@ -131,7 +143,7 @@ $(RELEASE_ROOT)/$(1)/design.json: $(call release_tree,$(1)).stamp
 .PHONY: release-tree-$(1)
 release-tree-$(1): $(RELEASE_ROOT)/$(1)/design.json
 endef
-$(foreach release,$(filter-out 1.0,$(RELEASES)),$(eval $(call release_tree_rules,$(release))))
+$(foreach release,$(SOURCE_RELEASES),$(eval $(call release_tree_rules,$(release))))
 
 # Partition antenna_pair
 
@@ -278,16 +290,16 @@ ci-flow: antenna_pair-check
 equivalence: $(PAIR)/placed.odb
 	$(call prove_equal,antenna_pair,$(PAIR_SOURCES),$(CELL_LIBERTY) $(PAIR_MEMORY_LIBERTY),$(PAIR)/placed.v,$(PAIR)/1_synth/stages,$(PAIR)/equivalence,core_clk)
 
--include flow/antenna_pair/eco.mk
 -include flow/tracker_top/top.mk
 -include flow/2.0/release.mk
 -include flow/3.0/release.mk
+-include flow/top_release.mk
 
 # Rebuild a release and compare its layouts with the record of the release
 RELEASE_RECORD = runs/releases/$(RELEASE)/layouts.sha256
 RELEASE_FILES = $(foreach level,$(RELEASE_PAIR) $(RELEASE_TOP),$(foreach kind,gds def v,$(level)/final.$(kind)))
 
-.PHONY: release release-record release-newest release-grades release-configs release-pair
+.PHONY: release release-record release-newest release-grades release-configs release-pair release-pair-owner
 release-newest:
 	@echo $(RELEASE_NEWEST)
 
@@ -299,6 +311,10 @@ release-configs:
 
 release-pair:
 	@echo $(RELEASE_PAIR_$(RELEASE))
+
+# the release whose build makes the partition that RELEASE takes
+release-pair-owner:
+	@echo $(or $(RELEASE_PAIR_OWNER_$(RELEASE)),$(RELEASE))
 
 release:
 	$(MAKE) --no-print-directory $(RELEASE_TARGETS_$(RELEASE))

@@ -1,10 +1,10 @@
 # Project checks and the whole sign-off
 
-CHECKS := build/checks
-CHECK_RESULTS := $(CHECKS)/results
-
-# runs of the sign-off command on a release, partition first
+# runs of the sign-off command on a release, partition first, with a folder
+# of results for each release, so that the parts are judged side by side
 CHECK_RELEASE ?= $(RELEASE)
+CHECKS := build/checks/$(CHECK_RELEASE)
+CHECK_RESULTS := $(CHECKS)/results
 CHECK_PAIR_CONFIG := $(SIGNOFF_PAIR_CONFIG_$(CHECK_RELEASE))
 CHECK_TOP_CONFIG := $(SIGNOFF_TOP_CONFIG_$(CHECK_RELEASE))
 CHECK_CONSTRAINTS ?= $(RELEASE_CONSTRAINTS_$(CHECK_RELEASE))
@@ -110,16 +110,16 @@ checks-test:
 	python3 -B -m pytest -q -p no:cacheprovider tests/test_ir_levels.py tests/test_electromigration.py \
 	  tests/test_clock_trunk.py tests/test_flat_timing.py tests/test_scan_shift.py tests/test_reset_unknown.py \
 	  tests/test_signoff_summary.py tests/test_strict_antenna.py \
-	  tests/test_power_reports.py tests/test_views.py tests/test_liberty_compare.py \
-	  tests/test_eco_patch.py tests/test_frozen_except.py tests/test_eco_spare_map.py tests/test_def_splice.py
+	  tests/test_power_reports.py tests/test_views.py tests/test_liberty_compare.py
 
 # Whole sign-off of the newest release, partition first
 #
-# Every release is built in order, since each ECO starts from the layouts of
-# the one before. Every level is signed off before the checks run, and a level
-# that fails to build is still run, so that the table shows every miss at once.
-SIGNOFF_PAIR_TARGETS ?= $(foreach release,$(RELEASES),$(filter antenna_pair-%,$(RELEASE_TARGETS_$(release))))
-SIGNOFF_TOP_TARGETS ?= $(foreach release,$(RELEASES),$(filter tracker_top-%,$(RELEASE_TARGETS_$(release))))
+# The layouts of every delivered part are built, so that one build serves the
+# sign-off of each. Every level is signed off before the checks run, and a
+# level that fails to build is still run, so that the table shows every miss at
+# once.
+SIGNOFF_PAIR_TARGETS ?= $(sort $(foreach release,$(RELEASES_DELIVERED),$(filter antenna_pair-%,$(RELEASE_TARGETS_$(release)))))
+SIGNOFF_TOP_TARGETS ?= $(foreach release,$(RELEASES_DELIVERED),$(filter tracker_top-%,$(RELEASE_TARGETS_$(release))))
 SIGNOFF_FLAGS ?=
 
 signoff:
