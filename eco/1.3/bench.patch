@@ -1,25 +1,3 @@
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -80,7 +80,17 @@
-       "+test=reset_reg",
-       "+test=registers",
-       "+test=restart",
--      "+test=hold"
-+      "+test=hold",
-+      "+test=restart_slow_field1",
-+      "+test=restart_slow_field2",
-+      "+test=restart_samples_ahead",
-+      "+test=slot_ended_field1",
-+      "+test=slot_ended_field2",
-+      "+test=reset_write",
-+      "+test=reset_read",
-+      "+test=reset_held",
-+      "+test=reset_lowered",
-+      "+test=reset_window"
-     ]
-   },
-   "spec": "doc/spec.rst",
 diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 --- a/tb/tracker_tb.sv
 +++ b/tb/tracker_tb.sv

@@ -152,7 +152,37 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
  
    // case storage
    localparam int MAX_REGS      = 512;
-@@ -356,6 +362,18 @@
+@@ -196,6 +202,7 @@
+ 
+   // run verdict
+   string test_name = "workload";
++  string part_name = "";
+   string case_name = "workload";
+   string case_folder = "tests/cases";
+   bit    finished = 1'b0;
+@@ -204,7 +211,10 @@
+     if (!finished) begin
+       finished = 1'b1;
+       $display("ERROR %s", message);
+-      $display("BENCH FAIL %s: %s at %0t", test_name, message, $time);
++      if (part_name != "")
++        $display("BENCH FAIL %s, part %s: %s at %0t", test_name, part_name, message, $time);
++      else
++        $display("BENCH FAIL %s: %s at %0t", test_name, message, $time);
+       $finish;
+     end
+   endtask
+@@ -335,7 +345,8 @@
+   // monitor state
+   longint cycle = 0;
+   longint last_progress = 0;
+-  longint cycle_limit = 400000;
++  localparam longint RUN_CYCLES = 400000;
++  longint cycle_limit = RUN_CYCLES;
+ 
+   int sample_tag = -1;
+   int seed_tag = -1;
+@@ -356,6 +367,18 @@
    bit     overrun_condition = 1'b0;
    int     field_start_holds = 0;
  
@@ -171,7 +201,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
    typedef enum int {SEEDS_WAIT, SEEDS_LOADING, SEEDS_HELD} seed_state_t;
    seed_state_t seed_state = SEEDS_WAIT;
    int     seed_word = 0;
-@@ -368,6 +386,8 @@
+@@ -368,6 +391,8 @@
    int     decisions_accepted = 0;
    int     last_accepted_tag = -1;
    int     restarts_before_samples = 0;
@@ -180,7 +210,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
    longint first_decision_offer = -1;
    longint first_decision_accept = -1;
  
-@@ -417,8 +437,20 @@
+@@ -417,8 +442,20 @@
      end
      for (int i = 0; i < 4; i++)
        sticky_cycle[i] = 0;
@@ -201,7 +231,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
    // mark a sticky status event
    task automatic expect_sticky(input int bit_index);
      if (!sticky_expected[bit_index])
-@@ -447,6 +479,12 @@
+@@ -447,6 +484,12 @@
      if (overrun_condition)
        overrun_possible = 1'b1;
  
@@ -214,7 +244,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      if (!(sample_valid && sample_ready))
        return;
      last_progress = cycle;
-@@ -455,6 +493,18 @@
+@@ -455,6 +498,18 @@
      if (sample_first) begin
        if (!samples_synced && field_in_use[0])
          fail("chip 0 of a slot accepted before symbol 21 of the previous slot was decided");
@@ -233,7 +263,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
        samples_synced = 1'b1;
        chip = 0;
      end else if (samples_synced) begin
-@@ -469,11 +519,16 @@
+@@ -469,11 +524,16 @@
      if (!junk) begin
        sample_chip = chip;
        after_slot_end = (chip == SLOT_CHIPS - 1);
@@ -252,7 +282,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
          field_maybe_in_use[1] = 1'b1;
        end
        if (chip == SLOT_CHIPS - 1)
-@@ -484,6 +539,8 @@
+@@ -484,6 +544,8 @@
          fail($sformatf("sample word %0d of the case would be discarded by the interface rules", sample_tag));
        samples_done_index = sample_tag;
        sample_taken[sample_tag] = cycle;
@@ -261,7 +291,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      end
    endtask
  
-@@ -561,6 +618,16 @@
+@@ -561,6 +623,16 @@
          field_in_use[1] = 1'b0;
        end
        symbol = 0;
@@ -278,7 +308,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      end else if (next_symbol == 0) begin
        junk = 1'b1;
        expect_sticky(3);
-@@ -591,6 +658,8 @@
+@@ -591,6 +663,8 @@
        if (symbol != decision_symbol[decision_tag])
          fail($sformatf("decision %0d of the case lands on symbol %0d, expected %0d", decision_tag, symbol,
                         decision_symbol[decision_tag]));
@@ -287,7 +317,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
        last_accepted_tag = decision_tag;
      end
  
-@@ -763,6 +832,11 @@
+@@ -763,6 +837,11 @@
        copy_known = 1'b1;
        copy_changes++;
        next_symbol = 0;
@@ -299,7 +329,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
        awaiting_rise = 1'b0;
        sticky_expected = '0;
        last_progress = cycle;
-@@ -771,6 +845,16 @@
+@@ -771,6 +850,16 @@
        monitor_seeds();
        monitor_decisions();
        monitor_taps();
@@ -316,7 +346,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      end
    end
  
-@@ -786,6 +870,7 @@
+@@ -786,6 +875,7 @@
  
    // stream drivers
    int  sample_gap_max = 0;
@@ -324,7 +354,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
    int  seed_gap_max = 0;
    int  decision_gap_max = 0;
    bit  stop_streams = 1'b0;
-@@ -805,15 +890,22 @@
+@@ -805,15 +895,22 @@
      repeat (count) core_step();
    endtask
  
@@ -347,7 +377,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
        sample_valid = 1'b1;
        do begin
          @(posedge core_clk);
-@@ -965,10 +1057,13 @@
+@@ -965,10 +1062,13 @@
      copy_changes_at_ack = copy_changes;
    endtask
  
@@ -361,7 +391,42 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      waited = 0;
      do begin
        @(posedge reg_clk);
-@@ -1726,12 +1821,9 @@
+@@ -1190,6 +1290,14 @@
+     $display("-- %s (cycle %0d)", text, cycle);
+   endtask
+ 
++  // Start a part of a run with a core reset. Each part gets the cycle limit of a whole run.
++  task automatic begin_part(input string name, input string text);
++    part_name = name;
++    core_reset(10);
++    cycle_limit = cycle + RUN_CYCLES;
++    section($sformatf("part %s: %s", name, text));
++  endtask
++
+   // runs
+   task automatic run_plain(input bit figures);
+     start_run();
+@@ -1443,6 +1551,19 @@
+       fail("the resent mid-slot words were not all taken and discarded");
+     reg_write(ADDR_STATUS, 32'hE);
+     read_status(1'b0, "sync bits cleared");
++
++    // run the register-port parts
++    begin_part("reset_write", "writes of STEP and SCRAMBLE met by a core reset");
++    part_reset_write();
++    begin_part("reset_read", "reads of STEP met by a short core reset");
++    part_reset_read();
++    begin_part("reset_held", "cfg_req held after cfg_ack over a core reset");
++    part_reset_held();
++    begin_part("reset_lowered", "cfg_req lowered during a core reset");
++    part_reset_lowered();
++    begin_part("reset_window", "core reset around the fall of cfg_req");
++    part_reset_window();
++    part_name = "";
+   endtask
+ 
+   task automatic run_reset_reg();
+@@ -1726,12 +1847,9 @@
        fail("no restart was taken as a decision sync error");
    endtask
  
@@ -376,7 +441,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
      count = 0;
      for (int k = 1; k < decision_count && count < 2; k++)
        if (decision_words[k][64] && decision_symbol[k - 1] != SLOT_SYMBOLS - 1) begin
-@@ -1741,6 +1833,14 @@
+@@ -1741,6 +1859,14 @@
      if (count < 2 || slots_in_samples < 3 || decision_symbol[restart_index[0] - 1] < FIELD_SYMBOLS - 1 ||
          decision_symbol[restart_index[1] - 1] >= FIELD_SYMBOLS - 1)
        fail($sformatf("case %s lacks a restart in field 2 followed by one in field 1", case_name));
@@ -391,10 +456,56 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
  
      restart_traffic(1'b1);
  
-@@ -1750,6 +1850,295 @@
+@@ -1748,6 +1874,334 @@
+     core_reset(10);
+     restart_traffic(1'b0);
      $display("largest latency %0d cycles, largest busy time %0d cycles", max_latency, max_busy);
-   endtask
- 
++
++    // run the slot parts
++    begin_slot_part("restart_slow_field1", "one sample word every 60 cycles, restart taken in field 1");
++    part_restart_slow(1'b0);
++    begin_slot_part("restart_slow_field2", "one sample word every 60 cycles, restart taken in field 2");
++    part_restart_slow(1'b1);
++    begin_slot_part("restart_samples_ahead", "front end a slot ahead, chip 0 of slot 2 held");
++    part_restart_ahead();
++    begin_slot_part("slot_ended_field1", "tracked slot ended by a first sample word in field 1");
++    part_slot_ended(1'b0);
++    begin_slot_part("slot_ended_field2", "tracked slot ended by a first sample word in field 2");
++    part_slot_ended(1'b1);
++    part_name = "";
++  endtask
++
++  // sets sent before the part
++  int part_base = 0;
++
++  // Reload segment 0 and clear the times and wait limits that earlier parts left behind,
++  // because padding moves the slots and a stale entry would be judged again.
++  task automatic begin_slot_part(input string name, input string text);
++    begin_part(name, text);
++    load_segment(0);
++    find_restarts();
++    part_base = sets_done;
++    sample_gap_max = 0;
++    seed_gap_max = 0;
++    decision_gap_max = 0;
++    sample_period = 0;
++    samples_done_index = -1;
++    last_accepted_tag = -1;
++    restarts_before_samples = 0;
++    decisions_accepted = 0;
++    give_ups = 0;
++    max_sample_wait = 0;
++    for (int i = 0; i < MAX_SAMPLES; i++) begin
++      sample_wait_limit[i] = 0;
++      sample_offered[i] = 0;
++      sample_taken[i] = 0;
++    end
++    for (int k = 0; k < MAX_DECISIONS; k++) begin
++      decision_taken[k] = 0;
++      decision_samples_done[k] = 0;
++    end
++  endtask
++
 +  // Run slot 1 of the case on to chip 863 with inverted chips of slot 0. No compared symbol
 +  // reads them, so a symbol that does shows up as a mismatch.
 +  task automatic pad_middle_slot();
@@ -465,12 +576,10 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +  // second comes as soon as the port allows, early in field 1 of slot 1. In field 2, the first
 +  // comes as soon as the port allows, while field 2 of slot 0 still arrives, and the second
 +  // waits for the last chip of slot 1.
-+  task automatic run_restart_slow(input bit field2);
++  task automatic part_restart_slow(input bit field2);
 +    int early;
 +    int new_slot;
 +    int set;
-+    start_run();
-+    find_restarts();
 +    pad_middle_slot();
 +    apply_registers(1'b0);
 +    late_restart = field2 ? 1 : 0;
@@ -494,7 +603,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +      end
 +    join_none
 +    #0;
-+    wait_traffic_done(decision_count);
++    wait_traffic_done(part_base + decision_count);
 +    read_status(1'b1, "end of traffic");
 +
 +    // check where each restart met the front end
@@ -523,9 +632,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +  // The front end runs a slot ahead: all of slot 1 written and chip 0 of slot 2 held while
 +  // slot 1 is decided up to symbol 9. The restart in place of symbol 10 comes after 3,000 idle
 +  // cycles, and chip 496 of slot 2 is offered once the decision of its symbol 22 waits for it.
-+  task automatic run_restart_ahead();
-+    start_run();
-+    find_restarts();
++  task automatic part_restart_ahead();
 +    pad_middle_slot();
 +    apply_registers(1'b0);
 +    restart_symbol22 = restart_index[1] + FIELD_SYMBOLS;
@@ -564,7 +671,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +      end
 +    join_none
 +    #0;
-+    wait_traffic_done(decision_count);
++    wait_traffic_done(part_base + decision_count);
 +    read_status(1'b1, "end of traffic");
 +
 +    $display("restart accepted at cycle %0d, chip 0 of slot 2 taken at cycle %0d, chip 496 offered at %0d and taken at %0d",
@@ -585,11 +692,9 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +  // after chip 503 with symbol 22 waiting for chips 496 to 511. In field 1, slot 1 stops after
 +  // chip 167 with symbol 10 waiting for chips 160 to 175, and a decision without the first flag
 +  // is offered ahead of the new slot's symbol 0.
-+  task automatic run_slot_ended(input bit field2);
++  task automatic part_slot_ended(input bit field2);
 +    int next_first;
 +    logic [31:0] value;
-+    start_run();
-+    find_restarts();
 +    apply_registers(1'b0);
 +    scenario_field2 = field2;
 +    ended_slot = field2 ? 0 : 1;
@@ -633,7 +738,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +      end
 +      begin
 +        send_decisions(0, restart_index[ended_slot], 1'b1);
-+        wait_sets(restart_index[ended_slot]);
++        wait_sets(part_base + restart_index[ended_slot]);
 +        check_tracker_waits(sample_name(slot_start[ended_slot] + ended_chips));
 +
 +        // clear the sticky bits before the new slot
@@ -652,7 +757,8 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +              wait (samples_done_index >= new_slot_chip15);
 +            end else begin
 +              send_decisions(SPARE_DECISION, 1, 1'b0);
-+              if (decisions_accepted != restart_index[ended_slot] + 1 || sets_accepted != restart_index[ended_slot])
++              if (decisions_accepted != restart_index[ended_slot] + 1 ||
++                  sets_accepted - part_base != restart_index[ended_slot])
 +                fail("the decision without the first flag was not accepted and discarded");
 +              if (samples_done_index < new_slot_chip15)
 +                fail($sformatf("the decision without the first flag was accepted before %s",
@@ -667,13 +773,13 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +    #0;
 +
 +    // check the sync bit after symbol 0 of the new slot
-+    wait_sets(next_first + 1);
++    wait_sets(part_base + next_first + 1);
 +    repeat (STATUS_SETTLE + 4) @(posedge core_clk);
 +    read_status_value(value, "after symbol 0 of the new slot");
 +    if (!field2 && !value[3])
 +      fail($sformatf("STATUS %h: decision sync bit low after a decision without the first flag in place of symbol 0",
 +                     value));
-+    wait_traffic_done(decision_count);
++    wait_traffic_done(part_base + decision_count);
 +    read_status(1'b1, "end of traffic");
 +    $display("symbol 0 of slot %0d accepted %0d cycles after its chip 15 was taken", ended_slot + 1,
 +             decision_taken[next_first] - sample_taken[new_slot_chip15]);
@@ -682,12 +788,10 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +                     ENDED_READY_LIMIT));
 +    if (decisions_accepted != decision_count + (field2 ? 0 : 1))
 +      fail($sformatf("%0d decisions accepted, %0d offered", decisions_accepted, decision_count + (field2 ? 0 : 1)));
-+  endtask
-+
+   endtask
+ 
    // writes during traffic, each once the decisions that the case puts before it are taken
-   task automatic drive_timed_writes();
-     int after;
-@@ -1856,6 +2245,374 @@
+@@ -1856,6 +2310,369 @@
               hold_reads_judged[1], hold_reads_judged[0], hold_reads_unjudged);
    endtask
  
@@ -751,7 +855,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +  endtask
 +
 +  // core reset just after the core domain has carried out a write
-+  task automatic run_reset_write();
++  task automatic part_reset_write();
 +    logic [15:0] address;
 +    logic [31:0] value;
 +    logic [31:0] data;
@@ -759,7 +863,6 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +    int          hold;
 +    int          in_window;
 +    in_window = 0;
-+    release_resets();
 +    for (int round = 0; round < RESET_ACCESS_ROUNDS; round++) begin
 +      address = (round % 2 == 0) ? ADDR_STEP : ADDR_SCRAMBLE;
 +      value = fresh_value(address);
@@ -797,7 +900,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +  endtask
 +
 +  // short core reset while a read of STEP is under way
-+  task automatic run_reset_read();
++  task automatic part_reset_read();
 +    logic [31:0] value;
 +    logic [31:0] data;
 +    longint      edge_index;
@@ -805,7 +908,6 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +    int          after_reset;
 +    before_reset = 0;
 +    after_reset = 0;
-+    release_resets();
 +    for (int round = 0; round < RESET_ACCESS_ROUNDS; round++) begin
 +      value = fresh_value(ADDR_STEP);
 +      reg_write(ADDR_STEP, value);
@@ -858,14 +960,13 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +  endtask
 +
 +  // core reset after the acknowledge with cfg_req held high
-+  task automatic run_reset_held();
++  task automatic part_reset_held();
 +    logic [31:0] value;
 +    logic [31:0] data;
 +    bit          write;
 +    int          delay;
 +    int          hold;
 +    int          edges;
-+    release_resets();
 +    for (int round = 0; round < 2 * RESET_ACCESS_ROUNDS; round++) begin
 +      write = round % 2;
 +      value = fresh_value(ADDR_STEP);
@@ -918,7 +1019,7 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +  endtask
 +
 +  // cfg_req lowered during a core reset that met an acknowledged write
-+  task automatic run_reset_lowered();
++  task automatic part_reset_lowered();
 +    logic [31:0] value;
 +    logic [31:0] data;
 +    int          delay;
@@ -926,7 +1027,6 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +    int          earliest;
 +    int          shortest;
 +    int          hold;
-+    release_resets();
 +    for (int round = 0; round < RESET_ACCESS_ROUNDS; round++) begin
 +      value = fresh_value(ADDR_STEP);
 +
@@ -964,14 +1064,13 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 +  endtask
 +
 +  // the window of a core reset around the fall of cfg_req
-+  task automatic run_reset_window();
++  task automatic part_reset_window();
 +    logic [31:0] value;
 +    logic [31:0] data;
 +    real         after_fall;
 +    int          hold_after;
 +    int          core_edges;
 +    int          hold;
-+    release_resets();
 +    for (int round = 0; round < RESET_ACCESS_ROUNDS; round++) begin
 +      hold = $urandom_range(60, 20);
 +
@@ -1062,33 +1161,3 @@ diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
    // run selection
    int seed = 1;
    string release_name;
-@@ -1886,8 +2643,10 @@
-       "saturate": case_name = "saturate";
-       "two_slots": case_name = "two_slots";
-       "reset_core": case_name = "reset_core";
--      "restart": case_name = "restart";
-+      "restart", "restart_slow_field1", "restart_slow_field2", "restart_samples_ahead", "slot_ended_field1",
-+      "slot_ended_field2": case_name = "restart";
-       "hold": case_name = "hold";
-+      "reset_write", "reset_read", "reset_held", "reset_lowered", "reset_window": case_name = "none";
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     $display("test %s on case %s, seed %0d, core clock %0.3f ns, CHIPS_PER_PASS %0d", test_name, case_name, seed,
-@@ -1911,7 +2670,17 @@
-       "reset_reg": run_reset_reg();
-       "registers": run_registers();
-       "restart": run_restart();
-+      "restart_slow_field1": run_restart_slow(1'b0);
-+      "restart_slow_field2": run_restart_slow(1'b1);
-+      "restart_samples_ahead": run_restart_ahead();
-+      "slot_ended_field1": run_slot_ended(1'b0);
-+      "slot_ended_field2": run_slot_ended(1'b1);
-       "hold": run_hold();
-+      "reset_write": run_reset_write();
-+      "reset_read": run_reset_read();
-+      "reset_held": run_reset_held();
-+      "reset_lowered": run_reset_lowered();
-+      "reset_window": run_reset_window();
-       default: ;
-     endcase
- 

@@ -1,25 +1,3 @@
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -80,7 +80,17 @@
-       "+test=reset_reg +period_ns=7.8125",
-       "+test=registers +period_ns=7.8125",
-       "+test=restart +period_ns=7.8125",
--      "+test=hold +period_ns=7.8125"
-+      "+test=hold +period_ns=7.8125",
-+      "+test=restart_slow_field1 +period_ns=7.8125",
-+      "+test=restart_slow_field2 +period_ns=7.8125",
-+      "+test=restart_samples_ahead +period_ns=7.8125",
-+      "+test=slot_ended_field1 +period_ns=7.8125",
-+      "+test=slot_ended_field2 +period_ns=7.8125",
-+      "+test=reset_write +period_ns=7.8125",
-+      "+test=reset_read +period_ns=7.8125",
-+      "+test=reset_held +period_ns=7.8125",
-+      "+test=reset_lowered +period_ns=7.8125",
-+      "+test=reset_window +period_ns=7.8125"
-     ]
-   },
-   "spec": "doc/spec.rst",
 diff -ruN a/tb/tracker_tb.sv b/tb/tracker_tb.sv
 --- a/tb/tracker_tb.sv
 +++ b/tb/tracker_tb.sv

@@ -67,8 +67,8 @@ reason = "asserted asynchronously and released through the reset synchroniser of
 # apart across its pin (20 um north, 28 um south), 2 um inside the die edge, as
 # a pad's contact would spread it.
 [power]
-# each partition draws what its own 2.0 run measured on the partition bench's workload run
-macro_mw.antenna_pair = 33.52
+# each partition draws what its own 1.3 run (the 2.0 layout at 8.68 ns) measured on the partition bench's workload run
+macro_mw.antenna_pair = 30.17
 sources.VDD = [
   ["TopMetal2", 611.5, 2379.4], ["TopMetal2", 616.5, 2379.4], ["TopMetal2", 621.5, 2379.4], ["TopMetal2", 626.5, 2379.4],
   ["TopMetal2", 1871.5, 2379.4], ["TopMetal2", 1876.5, 2379.4], ["TopMetal2", 1881.5, 2379.4], ["TopMetal2", 1886.5, 2379.4],
