@@ -22,7 +22,10 @@ level unchanged. Release 2.0 leaves the files of release 1.0 as they are.
 Release 3.0, the 128 MHz grade on the compact die, reads release 2.0's files
 for both levels and both modes. Its period and port budgets are those of
 release 2.0, so it needs no files of its own, and every figure given below
-for release 2.0 holds for release 3.0 as well.
+for release 2.0 holds for release 3.0 as well. Releases 2.1 and 3.1 read the
+files of release 2.0, and release 1.3 those of release 1.0, at both levels;
+release 1.3's partition is the layout of release 2.0, judged against the 1.0
+files.
 
 Clocks and modes
 ----------------
@@ -30,8 +33,8 @@ Clocks and modes
 ========  ===========  ============  ============  ===================================
 Mode      Releases     ``core_clk``  ``reg_clk``   Held by case analysis
 ========  ===========  ============  ============  ===================================
-func      1.0 to 1.2   8.68 ns       32.55 ns      ``scan_en`` = 0, ``scan_mode`` = 0
-func      2.0, 3.0     7.8125 ns     32.55 ns      ``scan_en`` = 0, ``scan_mode`` = 0
+func      1.x          8.68 ns       32.55 ns      ``scan_en`` = 0, ``scan_mode`` = 0
+func      2.x, 3.x     7.8125 ns     32.55 ns      ``scan_en`` = 0, ``scan_mode`` = 0
 shift     all          40 ns         40 ns         ``scan_en`` = 1, ``scan_mode`` = 1,
                                                    ``core_rst_n`` = 1, ``reg_rst_n`` = 1
 ========  ===========  ============  ============  ===================================
@@ -143,8 +146,8 @@ Exception                         Reason
 ================================  =============================================
 ``set_max_delay`` of one          In the functional mode ``reg_clk`` and
 ``core_clk`` period (8.68 ns, or  ``core_clk`` are asynchronous and meet only
-7.8125 ns in releases 2.0 and     in the register block's handshake. One
-3.0) with                         ``core_clk`` period lets a held word land
+7.8125 ns in releases 2.x and     in the register block's handshake. One
+3.x) with                         ``core_clk`` period lets a held word land
 ``-ignore_clock_latency``, and    before the request that qualifies it leaves
 ``set_false_path -hold`` between  its synchronizer.
 the clocks, func mode only
@@ -156,11 +159,12 @@ and request synchronizer flops,   tree, so their hold would otherwise fail by
 shift mode only                   up to 1.24 ns.
 ``set_max_delay`` from the        The resets are asserted asynchronously and
 reset ports, one period of their  released through a synchronizer at each
-own clock, with no hold           level. The bound keeps the releases within a
-(``core_rst_n`` 8.68 ns, or       cycle of each other, and the top waits for
-7.8125 ns in releases 2.0 and     ``status_alive`` from every partition.
-3.0, at both levels;
-``reg_rst_n`` 32.55 ns)
+own clock, with no hold           level, and from release 1.3 on ``core_rst_n``
+(``core_rst_n`` 8.68 ns, or       also through one on ``reg_clk`` for the
+7.8125 ns in releases 2.x and     register port. The bound keeps the releases
+3.x, at both levels;              within a cycle of each other, and the top
+``reg_rst_n`` 32.55 ns)           waits for ``status_alive`` from every
+                                  partition.
 ================================  =============================================
 
 There are no clock groups and no false paths across whole clocks, so every

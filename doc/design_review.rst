@@ -505,3 +505,43 @@ and supply taps) gives the cause and the fix.
        3.0.
      - Flat timing of release 3.0 reported against 0.10 ns: +0.175 ns in
        run S13.
+   * - R28
+     - A decision with ``decision_first`` in place of a field 1 symbol, with
+       the front end still sending the old slot: symbol 0 starts at once on
+       the old slot's chips 0 to 15, the old slot's later chips are counted
+       for the restarted slot, and the new slot's chip 496 waits for the
+       restarted slot's symbol 43. With the front end a slot ahead, field 2
+       keeps the old slot's chips, so symbols 22 to 43 read them.
+     - high
+     - A restart releases both fields of the old slot unless a newer slot has
+       begun, and the old slot's later words are written but not counted
+       until the next chip 0 (releases 1.3, 2.1 and 3.1).
+     - The sections of ``+test=restart`` at one word every 60 cycles, in
+       field 1 and field 2, and with the front end a slot ahead.
+   * - R29
+     - The front end gives up a slot in field 2 and sends the next one from
+       chip 0 with ``sample_first``. The new slot's chip 496 waits for the
+       old slot's symbol 43, and ``decision_ready`` for the old slot's next
+       symbol, so the block hangs until a core reset. In field 1 the
+       decision with ``decision_first`` waits over 20,000 cycles.
+     - high
+     - A word with ``sample_first`` in mid-slot ends the slot, drops its
+       chips in field 2, and gives up the tracked slot, so that the next
+       decision is symbol 0 of the new slot.
+     - The sections of ``+test=restart`` that end the tracked slot in field
+       1 and in field 2.
+   * - R30
+     - A core reset meets a register access. An acknowledge still in the
+       register clock's synchronizer raises ``cfg_ack`` after the reset has
+       cleared the write; a read captures ``read_hold`` while the reset
+       clears it and returns 0; ``cfg_ack`` stays high through the reset;
+       and whether the access is carried out again depends on when the host
+       lowers ``cfg_req``.
+     - high
+     - The register side takes the core reset through a synchronizer on
+       ``reg_clk``, lowers ``cfg_ack`` and the request, and raises the
+       request again after the reset; the core side starts an access only on
+       a request raised after a reset, and ``read_hold`` has no reset. The
+       interface gives the windows in ``reg_clk`` cycles.
+     - The five register sections of ``+test=reset_core`` and the register
+       port checker of release 1.3.

@@ -2,8 +2,8 @@ Lijiang-CTR integration guide
 =============================
 
 ``tracker_top`` is delivered as a hard block in IHP SG13G2, of
-3,574.08 x 2,381.40 um in releases 1.2 and 2.0 and of 3,337.92 x 2,222.64 um
-in release 3.0, the compact die. It holds its own logic, four copies of the
+3,574.08 x 2,381.40 um in releases 1.3 and 2.1 and of 3,337.92 x 2,222.64 um
+in release 3.1, the compact die. It holds its own logic, four copies of the
 partition ``antenna_pair`` and 16 SRAM macros. You connect it through 693 signal pins on its west, east
 and south edges and ten TopMetal2 supply taps on its north and south edges,
 and you clock it with ``core_clk`` and ``reg_clk``. The ports and their
@@ -14,21 +14,25 @@ Speed grades
 
 The block comes in two speed grades with the same function and ports. They
 differ in the frequency of ``core_clk``. The 128 MHz grade comes on two dies.
-Release 2.0 has the pins, outline and supply taps of the 115.2 MHz release,
-and release 3.0 is a smaller die with its own LEF, pin positions and supply
-taps:
+Release 2.1 has the pins, outline and supply taps of the 115.2 MHz release
+1.3, and release 3.1 is a smaller die with its own LEF, pin positions and
+supply taps. These three are the delivered parts. They replace releases 1.2,
+2.0 and 3.0, whose handling of restarted slots and of register accesses
+across a core reset they correct (interface description, sections Samples,
+Decisions and Register port):
 
 =========  ========  ===================  ===================  =====================  ==========
 Grade      Release   ``core_clk``         ``reg_clk``          Die (um)               REVISION
 =========  ========  ===================  ===================  =====================  ==========
-115.2 MHz  1.2       115.2 MHz, 8.68 ns   30.72 MHz, 32.55 ns  3,574.08 x 2,381.40    0x12
-128 MHz    2.0       128 MHz, 7.8125 ns   30.72 MHz, 32.55 ns  3,574.08 x 2,381.40    0x20
-128 MHz    3.0       128 MHz, 7.8125 ns   30.72 MHz, 32.55 ns  3,337.92 x 2,222.64    0x30
+115.2 MHz  1.3       115.2 MHz, 8.68 ns   30.72 MHz, 32.55 ns  3,574.08 x 2,381.40    0x13
+128 MHz    2.1       128 MHz, 7.8125 ns   30.72 MHz, 32.55 ns  3,574.08 x 2,381.40    0x21
+128 MHz    3.1       128 MHz, 7.8125 ns   30.72 MHz, 32.55 ns  3,337.92 x 2,222.64    0x31
 =========  ========  ===================  ===================  =====================  ==========
 
 The partition's abstract, which you read only to work with the block flat
-(section Views), is 1,727.04 x 956.34 um in releases 1.2 and 2.0 and
-1,608.96 x 892.08 um in release 3.0.
+(section Views), is 1,727.04 x 956.34 um in releases 1.3 and 2.1, which
+both take the partition of release 2.0, and 1,608.96 x 892.08 um in release
+3.1, which takes that of release 3.0.
 
 Both grades run at 1.28 Mchip/s, with 90 core cycles a chip at 115.2 MHz and
 100 at 128 MHz. The latency and busy-time bounds are counted in cycles, so in
@@ -117,7 +121,7 @@ carries supply taps alone. Every signal pin is 0.2 um wide and reaches 0.72 um
 into the block. Pins are at least 0.84 um apart on Metal3 and Metal5 and
 0.96 um apart on Metal2 and Metal4. Positions are pin centres, y on the west
 and east edges and x on the south edge, from the origin at the south-west
-corner. The table gives the positions of releases 1.2 and 2.0.
+corner. The table gives the positions of releases 1.3 and 2.1.
 
 =================  =====  =====  ======  ======  ======  ======  ==================
 Interface          Ports  Edge   Metal2  Metal3  Metal4  Metal5  Position (um)
@@ -141,11 +145,11 @@ register port      83     south  45              38              1,728.48 to
 total              693           56      296     47      294
 =================  =====  =====  ======  ======  ======  ======  ==================
 
-Release 3.0 has the same pins on the same edges: samples and seeds on the west
+Release 3.1 has the same pins on the same edges: samples and seeds on the west
 edge, decisions and taps on the east edge, the register port and scan on the
 south edge, and ``core_clk`` and ``core_rst_n`` low on the west edge near the
 south-west corner. Their positions follow the smaller outline, and you take
-them from release 3.0's LEF.
+them from release 3.1's LEF.
 
 Clocks
 ------
@@ -157,6 +161,8 @@ stands at the west end of the strip. ``reg_clk`` enters on the south edge on
 Metal2 among the register port's pins, and has its own tree, which reaches
 only the register port's logic. In the functional mode the two clocks are
 asynchronous to each other and meet only in the register block's handshake.
+Only the register port needs ``reg_clk``, and the tracker runs while it is
+stopped.
 
 The block was timed with ``sg13g2_buf_4`` driving every input, the clocks
 included, and 10 fF on every output. You should drive each clock pin with at
@@ -190,7 +196,10 @@ need not be synchronous to the clock. Each reset port is timed with a maximum
 delay of one period of its own clock and no hold check (constraints, section
 Exceptions), and the timing views carry it as a setup check against that
 clock. While the core reset is asserted, and until every
-partition has left reset, all ready outputs and ``tap_valid`` are low.
+partition has left reset, all ready outputs and ``tap_valid`` are low. The
+register port also sees ``core_rst_n`` through a synchronizer on ``reg_clk``,
+and an access that a core reset meets is carried out again after it, within
+the windows that the interface description gives (section Register port).
 
 A core reset alone returns every core register to its reset value, the
 configuration registers included. It clears the seed set, the snapshot ring
@@ -249,7 +258,7 @@ reaches the die edge. The VDD pins reach 24.36 um into the block, over its
 VDD ring, and the VSS pins 7.36 um, because the VSS rail crosses under the VDD
 ring on TopMetal1 inside the block. The nominal places are fractions of the
 die width W, and each pair stands near its place by the rule of the
-specification (section Power). Releases 1.2 and 2.0 (W = 3,574.08 um) have
+specification (section Power). Releases 1.3 and 2.1 (W = 3,574.08 um) have
 these taps:
 
 =======  ==============  ===============  ===============  =====
@@ -262,7 +271,7 @@ south    W/4             918              956              28 um
 south    3W/4            2,682            2,720            28 um
 =======  ==============  ===============  ===============  =====
 
-The taps of release 3.0 stand on its narrower die (W = 3,337.92 um) with the
+The taps of release 3.1 stand on its narrower die (W = 3,337.92 um) with the
 same widths and depths:
 
 =======  ==============  ===============  ===============  =====

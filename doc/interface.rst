@@ -13,8 +13,8 @@ Top-level ports
 Port                   Width  Dir  Meaning
 =====================  =====  ===  ==========================================
 ``core_clk``           1      in   core clock, 115.2 MHz in releases 1.x
-                                   (8.68 ns), 128 MHz in releases 2.x
-                                   (7.8125 ns)
+                                   (8.68 ns), 128 MHz in releases 2.x and
+                                   3.x (7.8125 ns)
 ``core_rst_n``         1      in   core reset, active low, asynchronous
 ``reg_clk``            1      in   register clock, 30.72 MHz
 ``reg_rst_n``          1      in   register reset, active low, asynchronous
@@ -64,7 +64,7 @@ The front end sends the 864 chips of every slot in order, with
 word every 4 cycles. ``sample_ready`` is also low while the next word would
 start a data field (chip 0 or chip 496) whose memory still holds chips of the
 previous slot that no symbol has used yet. The sample-overrun status bit is
-then set. The memory of field 1 is released when symbol 21 has finished its
+set while a word is offered and held back in this way. The memory of field 1 is released when symbol 21 has finished its
 passes, and that of field 2 when symbol 43 has.
 
 A word with ``sample_first`` always restarts the chip count at 0. After chip
@@ -73,6 +73,20 @@ discarded, and the sample-sync status bit is set. Because ready cannot depend
 on the flag of the word it admits, a word with ``sample_first`` in mid-slot is
 taken as chip 0 without the hold check; outside a slot the hold applies to
 every word.
+
+A word with ``sample_first`` in mid-slot ends the slot whose chips were
+arriving, and drops that slot's chips in field 2. If the ended slot is the one
+being tracked, the tracker gives it up. The tracked slot is the one whose
+symbol 0 has started its passes, if no decision with ``decision_first`` has
+restarted it since and no chip 0 of a later slot has arrived since. The symbol
+whose passes are running then finishes and sends its taps, and the next
+decision is symbol 0 of the new slot. That decision must carry
+``decision_first``, and one without the flag is accepted, discarded and sets
+the decision-sync status bit. Symbol 0 starts with the live taps, the seed set
+and the steps already sent, and waits for chips 0 to 15 of the new slot. A
+decision transferred in the same cycle as the word with ``sample_first``, or
+earlier, is still tracked as a symbol of the old slot. A slot that is not the
+tracked one is ended without any effect on tracking.
 
 Seeds
 ~~~~~
@@ -100,18 +114,23 @@ Decisions
 - the samples of the next symbol's 16 chips have been written.
 
 A decision with ``decision_first`` is symbol 0 of a slot and clears the chip
-history. If it arrives before symbol 43 of the current slot, it still starts
+history. If it arrives in place of any of symbols 1 to 43, it still starts
 symbol 0 with the live taps and the steps already sent, and sets the
-decision-sync status bit. The old slot's sample fields are then released, the
-seed set is kept, and the passes wait for chips 0 to 15 of the new slot. A
-decision without the flag in place of symbol 0 is accepted, discarded and sets
-the same bit; it changes no power estimate.
+decision-sync status bit. The old slot's sample fields are then released and
+the seed set is kept. The new slot is the latest slot whose chip 0 was
+transferred after symbol 0 of the old slot started its passes, and no later
+than the decision. If there is none, the new slot is the next one to begin
+with ``sample_first``, and words of the old slot that arrive before it are
+accepted and not used. Symbol 0 waits for chips 0 to 15 of the new slot, and
+every later symbol reads the new slot's chips. A decision without the flag in
+place of symbol 0 is accepted, discarded and sets the same bit. It changes no
+power estimate.
 
 Tap output
 ~~~~~~~~~~
 
-After each decision the block sends 256 words, tap 0 first, with
-``tap_last`` on word 255. Word ``k`` holds tap ``k[6:0]`` of antenna
+After each decision that starts a symbol the block sends 256 words, tap 0
+first, with ``tap_last`` on word 255. Word ``k`` holds tap ``k[6:0]`` of antenna
 ``2p + k[7]`` in bits ``32p + 31`` to ``32p``. With ``tap_ready`` held high
 the last word leaves at most 1,300 cycles after the decision was accepted.
 While ``tap_ready`` is low the words wait and tracking goes on for up to three
@@ -138,13 +157,32 @@ register-clock cycles. Every address is acknowledged. All 16 address bits are
 decoded: unmapped addresses read 0 and ignore writes, and bits outside a
 register's fields read 0.
 
-During a core reset no access is acknowledged; one that is pending is carried
-out once the reset ends, on the reset values. A core reset that arrives after
-``cfg_ack`` has risen but before ``cfg_req`` falls lowers ``cfg_ack``, and the
-access is carried out again after the reset. ``cfg_rdata`` reads 0 after a
-write. A register-clock reset returns
-the port to idle with ``cfg_ack`` low. An access whose request had already
-reached the core domain is carried out there but not acknowledged.
+``cfg_rdata`` reads 0 after a write.
+
+The register side sees a core reset through a synchronizer on ``reg_clk``,
+so what a core reset does to an access depends on when ``core_rst_n`` is
+asserted:
+
+- ``cfg_ack`` can still rise at the first three rising edges of ``reg_clk``
+  after the assertion. Such an access counts as acknowledged before the reset. After a read,
+  ``cfg_rdata`` holds the value from before the reset.
+- Apart from that window, no access is acknowledged during a core reset. An
+  access that is pending when the reset is asserted, or that you start
+  during it, is carried out once the reset ends, on the reset values, and then
+  acknowledged.
+- A core reset that is asserted after ``cfg_ack`` has risen and before
+  ``cfg_req`` falls lowers ``cfg_ack`` by the fourth rising edge of
+  ``reg_clk``, and the access is carried out again after the reset. If
+  ``cfg_req`` is still high, ``cfg_ack`` then rises again, with the new read
+  data after a read. If you have lowered ``cfg_req`` in the meantime, the
+  access is carried out again without an acknowledge.
+- A core reset that is asserted within two ``reg_clk`` cycles after
+  ``cfg_req`` falls may or may not carry the access out again. One asserted
+  later does not.
+
+A register-clock reset returns the port to idle with ``cfg_ack`` low. An
+access whose request had already reached the core domain is carried out there
+but not acknowledged.
 
 Registers
 ---------
@@ -165,18 +203,20 @@ Address    Name          Reset   Fields
 0x0014     STATUS        0x0     bit 0: sample overrun; bit 1: sample sync;
                                  bit 2: seed sync; bit 3: decision sync
                                  (each sticky, write 1 to clear); bit 4:
-                                 hold in use (release 1.2); bit 8:
+                                 hold in use (from release 1.2); bit 8:
                                  seed set complete in every partition,
                                  cleared when the set is released after
-                                 symbol 43; bits 21:16: next symbol (0
-                                 between slots)
+                                 symbol 43; bits 21:16: the symbol in
+                                 progress, counted up when its passes
+                                 end (0 between slots)
 0x0018     ADAPT_HOLD    0x0     bit ``u``: 1 holds user ``u``'s taps, whose
                                  step is broadcast as 0 (specification,
                                  section Step sizes); bits 15:0
 0x001C     REVISION      fixed   read only: bits 7:4 major and bits 3:0
                                  minor release, 0x11 in release 1.1,
-                                 0x12 in release 1.2 and 0x20 in release
-                                 2.0; writes are ignored
+                                 0x12 in 1.2, 0x13 in 1.3, 0x20 in 2.0,
+                                 0x21 in 2.1, 0x30 in 3.0 and 0x31 in
+                                 3.1; writes are ignored
 0x0040     USER0         0x0     bits 15:0: channelization code of user
  + 4u                            ``u``; bits 22:16: midamble shift ``K_u``
 0x0080     MIDAMBLE0     0x0     basic midamble code bits 31:0; MIDAMBLE1
@@ -193,10 +233,11 @@ started; a register-clock reset keeps both. REVISION is wired from tie cells
 and is the same in every reset state: each of its eight bits has a pair of
 tie cells, one high and one low, side by side near the read path, with only
 one of them connected, so that a later release can change the value in metal
-alone. The major digit tells the speed grades apart: 0x1N is the 115.2 MHz
-line and 0x2N the 128 MHz line. A fault of one grade can therefore be worked
-around in software without touching the other. Status bits are set and
-cleared in the same cycle in the core domain; setting wins.
+alone. The major digit names the part: 0x1N is the 115.2 MHz die, 0x2N the
+128 MHz die and 0x3N the compact 128 MHz die. A fault of one part can
+therefore be worked around in software without touching the others. Status
+bits are set and cleared in the same cycle in the core domain, and setting
+wins.
 
 STATUS bit 4 (hold in use, from release 1.2) is 1 while the copy of
 ADAPT_HOLD that the tracker works from is not 0. ADAPT_HOLD itself reads back

@@ -20,7 +20,8 @@ at 100 times the chip rate (section Speed grades and releases). The 128 MHz
 grade also comes on a compact die, with an outline, pins and supply taps of
 its own (section Release 3.0, the compact die).
 
-This document describes releases 1.2, 2.0 and 3.0. Release 1.1 added the
+This document describes the delivered releases 1.3, 2.1 and 3.1, one for
+each part, and the releases that led to them. Release 1.1 added the
 adaptation hold (section Step sizes) and the ``REVISION`` register, both taken
 into the routed 1.0 layout by an engineering change order (ECO) at the top,
 and spare cells at both levels for later metal-only changes (sections
@@ -29,8 +30,11 @@ hold in use, made in metal alone from the top's spare cells on the final 1.1
 layout (section Spare cells); the partition is that of release 1.1. Release 2.0 is
 the 128 MHz grade. It has the function of release 1.2 and is implemented again
 at both levels at the faster clock. Release 3.0 is release 2.0 implemented
-again on a smaller outline. ``REVISION`` reads the release: 0x12 in release
-1.2, 0x20 in release 2.0 and 0x30 in release 3.0.
+again on a smaller outline. Releases 1.3, 2.1 and 3.1 change the top's
+handling of restarted and cut slots and of register accesses across a core
+reset (section Releases 1.3, 2.1 and 3.1), and take the partitions of 2.0 and
+3.0. ``REVISION`` reads the release: 0x13 in release 1.3, 0x21 in release 2.1
+and 0x31 in release 3.1.
 
 The ports, registers and transfer rules are in the interface description
 (``doc/interface.rst``). This document gives the arithmetic, the sequencing,
@@ -287,8 +291,17 @@ At ``P`` = 8 a symbol takes about 16 chip beats, 4 x 256 pass cycles and the
 pipeline tail: about 1,070 cycles from the decision to the last tap word. The
 specification's bounds are 1,300 cycles of latency (decision accepted to the
 last tap word sent, with ``tap_ready`` high) and 1,440 cycles of busy time per
-symbol. At ``P`` = 16 the passes take 2 x 256 cycles. The testbench reports
-both figures as ``FIGURE latency_cycles`` and ``FIGURE symbol_cycles``.
+symbol. Busy time is the number of cycles from an accepted decision until the
+next decision can be accepted. At ``P`` = 16 the passes take 2 x 256 cycles.
+
+With every decision offered as soon as it can be taken, decisions are accepted
+1,066 cycles apart, except that decision 22 comes 1,082 cycles after decision
+21, because the 16 beats of the midamble tail are sent between them. The busy
+time is therefore 1,082 cycles. The testbench reports the latency as ``FIGURE
+latency_cycles``. Its ``FIGURE symbol_cycles`` runs from an accepted decision
+to the later of its last tap word and the next rise of ``decision_ready``, but
+a rise in the cycle of a transfer is not counted, so with decisions waiting at
+the port it gives 1,066 cycles.
 
 Both bounds are counted in cycles and hold in both speed grades. The RTL has
 no symbol timer, so nothing in it follows the clock rate. The time that the
@@ -306,8 +319,9 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
-through a two-stage synchronizer in each domain and at each level. While
-``scan_mode`` is 1 the synchronizer passes the raw reset.
+through a two-stage synchronizer in each domain and at each level. The register
+port of releases 1.3, 2.1 and 3.1 also takes ``core_rst_n`` through a
+synchronizer on ``reg_clk``. While ``scan_mode`` is 1 the synchronizer passes the raw reset.
 
 A core reset alone returns every core register to its reset value, including
 the configuration registers, clears the seed set, the ring and the power
@@ -584,12 +598,18 @@ Release  Grade               Base release  REVISION    Made by
 3.0      128 MHz, compact    2.0           0x30        full implementation of both
          die                                           levels from the 2.0 RTL on a
                                                        new outline
+1.3      115.2 MHz           1.2           0x13        the top implemented again on
+                                                       the partition of 2.0
+2.1      128 MHz             2.0           0x21        the top implemented again on
+                                                       the partition of 2.0
+3.1      128 MHz, compact    3.0           0x31        the top implemented again on
+         die                                           the partition of 3.0
 =======  ==================  ============  ==========  ==============================
 
 The high digit of ``REVISION`` names the part: 1 for the 115.2 MHz die, 2 for
 the 128 MHz die and 3 for the compact 128 MHz die. Software can therefore tell
 the parts apart and work around a fault of one part alone. Releases 2.0 and
-3.0 each set the value by a patch of the RTL, which is the only RTL change of
+later each set the value by a patch of the RTL, which is the only RTL change of
 release 3.0.
 
 Release 2.0 is not an ECO. Both levels are implemented again from the 1.2 RTL
@@ -607,6 +627,31 @@ grid of release 1.0 is kept. At release 1.2 the worst elements carried 19.9%
 0.613% against the 2% limit. An element over 90% at the power of release 2.0
 would be widened in place, and the Metal5 tracks that it takes would be
 counted.
+
+Releases 1.3, 2.1 and 3.1
+-------------------------
+
+These releases change three units of the top and nothing in the partition.
+The sample router tags each word that starts a slot in mid-slot, and stops
+counting the words of a slot that a restart has left, until the next chip 0.
+The symbol sequencer releases both fields of the old slot on a restart unless
+a newer slot has begun, and gives up the slot in progress when the front end
+cuts it. The register block sees a core reset through a synchronizer on
+``reg_clk``, lowers ``cfg_ack`` and has the access carried out again after the
+reset, and its core side starts an access only on a request raised after the
+reset. The behaviour at the ports is in the interface description (sections
+Samples, Decisions and Register port).
+
+The partition keeps its RTL and its layout. Releases 1.3 and 2.1 take the
+signed-off partition of release 2.0, and release 3.1 that of release 3.0, and
+each implements the top again from its own sources with the flow and settings
+of the release whose partition it takes. The partition of release 2.0 was
+built at 7.8125 ns, so it meets the 1.x clock and its larger boundary budget
+(4.3 ns for the top's side) as well, and it is signed off again at 8.68 ns for
+release 1.3. The outline, pins, grid, supply taps and spare islands of each
+part stay as they were. Release 1.3's top stops its clock balance within
+0.12 ns, which needs no delay cell beside a branch repeater, and routes again
+a trunk net whose cuts stay single, as release 3.0 does.
 
 Release 3.0, the compact die
 ----------------------------

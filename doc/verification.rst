@@ -26,7 +26,7 @@ Command                    What it does
 =========================  ==================================================
 
 The sign-off command runs the same runs for its bench, coverage and mutant
-checks. All twelve runs together take about 10 s in the simulator, well under
+checks. All twelve runs together take about 17 s in the simulator, under
 the 40 s that these checks allow.
 
 Test case files
@@ -217,127 +217,216 @@ copy is unknown. Each bit 4 value that the table below names comes from a read
 that fails the run if it is not judged. Every write, to STATUS as well, must
 return 0 in ``cfg_rdata``.
 
-=======================  ============  ========================================
-Run                      Case          Checks
-=======================  ============  ========================================
-``+test=workload``       workload      every word; busy time at most 1,440
-                                       cycles; prints ``FIGURE latency_cycles``
-                                       and ``FIGURE symbol_cycles``
-``+test=qpsk8``          qpsk8         every word, with random gaps in every
-                                       stream; history before symbol 22
-``+test=mixed``          mixed         every word, with random gaps
-``+test=saturate``       saturate      every word, with random gaps
-``+test=backpressure``   workload      ``tap_ready`` low for 2,000 cycles from
-                                       word 100, then for 1 to 10 cycles at
-                                       random, and once for 5,000 cycles from
-                                       set 20, during which exactly four sets
-                                       must be outstanding
-``+test=seeds``          workload      a decision and samples offered from the
-                                       first cycle after reset, before the
-                                       registers and seeds; after a core reset
-                                       in traffic, a decision offered from seed
-                                       word 40 on; each must wait for the seed
-                                       set. Then, after another core reset,
-                                       two symbols and a core reset pulse
-                                       between two edges with ``scan_mode``
-                                       high, while the port is open for
-                                       decision 2 and field 1 holds chips. A
-                                       mid-slot sample word offered from the
-                                       pulse on is discarded, STATUS must
-                                       then read 0 but for the sample-sync
-                                       bit, and three symbols of a new seed
-                                       set follow.
-``+test=two_slots``      two_slots     decisions up to 150 cycles late, so that
-                                       chip 0 of the next slot is held (overrun
-                                       bit, then cleared); the next slot's
-                                       seeds offered for at least 1,000 cycles
-                                       while a slot is tracked
-``+test=reset_core``     reset_core    core reset in traffic with a STEP read
-                                       pending, which returns the reset value;
-                                       mid-slot words of every stream and an
-                                       access in the first cycle after a
-                                       second core reset; the words are
-                                       discarded and the registers read their
-                                       reset values. ``ADAPT_HOLD`` is
-                                       written with 0xFFFF before the first
-                                       reset and reads 0 after it, and
-                                       segment 1, which does not write it,
-                                       must track every user
-``+test=reset_reg``      mixed         register-clock reset during an
-                                       acknowledged write, a waiting write, a
-                                       read and with the port idle; access in
-                                       the first cycle after; configuration
-                                       kept, ``ADAPT_HOLD`` included. STATUS
-                                       bit 4 reads 0 after the reset with the
-                                       port idle, because ``ADAPT_HOLD`` was
-                                       written after the slot's seed set
-``+test=registers``      mixed         reset values, ID, ``REVISION`` 0x12
-                                       before and after a write to it,
-                                       unmapped addresses and field widths; a
-                                       word without its first
-                                       flag ahead of every stream; write 1 to
-                                       clear; configuration writes and STATUS
-                                       during traffic; at the end a
-                                       ``decision_first`` in place of symbol 24
-                                       whose slot runs to symbol 22 (framed,
-                                       not compared). STATUS bit 4 reads 0
-                                       after a write of all ones with no hold
-                                       in use, and after ``ADAPT_HOLD`` is
-                                       written in a slot whose copy holds no
-                                       user
-``+test=restart``        restart       every word, in two passes with a core
-                                       reset between them; slot 1's samples
-                                       held until 1,000 cycles after the first
-                                       restart is accepted, so symbol 0 must
-                                       wait for them; slot 2's first sample
-                                       word in mid-slot once slot 1 is
-                                       decided. In the first pass slot 2's
-                                       samples also wait 1,000 cycles after
-                                       the second restart, so symbol 0 must
-                                       not start on slot 1's chips. In the
-                                       second pass the second restart follows
-                                       slot 2's chips 0 to 15 and the rest
-                                       waits 1,000 cycles, so symbol 0 must
-                                       use the chips already written and meet
-                                       the latency limit. No tap word of a
-                                       symbol before its samples; restarts
-                                       taken ahead of their samples counted;
-                                       decision sync bit
-``+test=hold``           hold          every word, with random gaps, and the
-                                       held taps against their seeds in all
-                                       three slots; each ``ADAPT_HOLD`` write
-                                       in traffic read back at once; a
-                                       register-clock reset at symbol 20 of
-                                       slot 1, after which ``ADAPT_HOLD``
-                                       reads the value written in slot 1,
-                                       slot 1 keeps its users held and slot
-                                       2 holds every user. STATUS is read
-                                       every 2,000 cycles, and bit 4 must
-                                       read 1 in each slot, after a write of
-                                       all ones to STATUS, after each
-                                       ``ADAPT_HOLD`` write and in a read
-                                       requested in the first register-clock
-                                       cycle after that reset ends. A core
-                                       reset follows at symbol 6 of slot 2,
-                                       and the read in the first cycle after
-                                       it must give 0. Segment 1 then runs
-                                       with 8 users and only ``ADAPT_HOLD``
-                                       bit 8 set, so bit 4 reads 1. The
-                                       register is written with 0 after
-                                       decision 10, and bit 4 must still read
-                                       1 at symbol 40 and read 0 once the
-                                       next slot's seed set is taken. Fails
-                                       unless some held taps were checked and
-                                       every slot's copy was known.
-=======================  ============  ========================================
+================================  ============  ========================================
+Run                               Case          Checks
+================================  ============  ========================================
+``+test=workload``                workload      every word; busy time at most 1,440
+                                                cycles; prints ``FIGURE latency_cycles``
+                                                and ``FIGURE symbol_cycles``
+``+test=qpsk8``                   qpsk8         every word, with random gaps in every
+                                                stream; history before symbol 22
+``+test=mixed``                   mixed         every word, with random gaps
+``+test=saturate``                saturate      every word, with random gaps
+``+test=backpressure``            workload      ``tap_ready`` low for 2,000 cycles from
+                                                word 100, then for 1 to 10 cycles at
+                                                random, and once for 5,000 cycles from
+                                                set 20, during which exactly four sets
+                                                must be outstanding
+``+test=seeds``                   workload      a decision and samples offered from the
+                                                first cycle after reset, before the
+                                                registers and seeds; after a core reset
+                                                in traffic, a decision offered from seed
+                                                word 40 on; each must wait for the seed
+                                                set. Then, after another core reset,
+                                                two symbols and a core reset pulse
+                                                between two edges with ``scan_mode``
+                                                high, while the port is open for
+                                                decision 2 and field 1 holds chips. A
+                                                mid-slot sample word offered from the
+                                                pulse on is discarded, STATUS must
+                                                then read 0 but for the sample-sync
+                                                bit, and three symbols of a new seed
+                                                set follow.
+``+test=two_slots``               two_slots     decisions up to 150 cycles late, so that
+                                                chip 0 of the next slot is held (overrun
+                                                bit, then cleared); the next slot's
+                                                seeds offered for at least 1,000 cycles
+                                                while a slot is tracked
+``+test=reset_core``              reset_core    core reset in traffic with a STEP read
+                                                pending, which returns the reset value;
+                                                mid-slot words of every stream and an
+                                                access in the first cycle after a
+                                                second core reset; the words are
+                                                discarded and the registers read their
+                                                reset values. ``ADAPT_HOLD`` is
+                                                written with 0xFFFF before the first
+                                                reset and reads 0 after it, and
+                                                segment 1, which does not write it,
+                                                must track every user
+``+test=reset_reg``               mixed         register-clock reset during an
+                                                acknowledged write, a waiting write, a
+                                                read and with the port idle; access in
+                                                the first cycle after; configuration
+                                                kept, ``ADAPT_HOLD`` included. STATUS
+                                                bit 4 reads 0 after the reset with the
+                                                port idle, because ``ADAPT_HOLD`` was
+                                                written after the slot's seed set
+``+test=registers``               mixed         reset values, ID, the release's ``REVISION``
+                                                before and after a write to it,
+                                                unmapped addresses and field widths; a
+                                                word without its first
+                                                flag ahead of every stream; write 1 to
+                                                clear; configuration writes and STATUS
+                                                during traffic; at the end a
+                                                ``decision_first`` in place of symbol 24
+                                                whose slot runs to symbol 22 (framed,
+                                                not compared). STATUS bit 4 reads 0
+                                                after a write of all ones with no hold
+                                                in use, and after ``ADAPT_HOLD`` is
+                                                written in a slot whose copy holds no
+                                                user
+``+test=restart``                 restart       every word, in two passes with a core
+                                                reset between them; slot 1's samples
+                                                held until 1,000 cycles after the first
+                                                restart is accepted, so symbol 0 must
+                                                wait for them; slot 2's first sample
+                                                word in mid-slot once slot 1 is
+                                                decided. In the first pass slot 2's
+                                                samples also wait 1,000 cycles after
+                                                the second restart, so symbol 0 must
+                                                not start on slot 1's chips. In the
+                                                second pass the second restart follows
+                                                slot 2's chips 0 to 15 and the rest
+                                                waits 1,000 cycles, so symbol 0 must
+                                                use the chips already written and meet
+                                                the latency limit. From release 1.3
+                                                on, slot 2's first word ends slot 1
+                                                while it is tracked, so that decision
+                                                starts slot 2 without a restart. No
+                                                tap word of a symbol before its
+                                                samples; restarts taken ahead of their
+                                                samples counted; decision sync bit
+``+test=hold``                    hold          every word, with random gaps, and the
+                                                held taps against their seeds in all
+                                                three slots; each ``ADAPT_HOLD`` write
+                                                in traffic read back at once; a
+                                                register-clock reset at symbol 20 of
+                                                slot 1, after which ``ADAPT_HOLD``
+                                                reads the value written in slot 1,
+                                                slot 1 keeps its users held and slot
+                                                2 holds every user. STATUS is read
+                                                every 2,000 cycles, and bit 4 must
+                                                read 1 in each slot, after a write of
+                                                all ones to STATUS, after each
+                                                ``ADAPT_HOLD`` write and in a read
+                                                requested in the first register-clock
+                                                cycle after that reset ends. A core
+                                                reset follows at symbol 6 of slot 2,
+                                                and the read in the first cycle after
+                                                it must give 0. Segment 1 then runs
+                                                with 8 users and only ``ADAPT_HOLD``
+                                                bit 8 set, so bit 4 reads 1. The
+                                                register is written with 0 after
+                                                decision 10, and bit 4 must still read
+                                                1 at symbol 40 and read 0 once the
+                                                next slot's seed set is taken. Fails
+                                                unless some held taps were checked and
+                                                every slot's copy was known.
+================================  ============  ========================================
 
 A decision with the first flag in mid-slot is taken while ``decision_ready``
 is high for the symbol that it replaces, so it may be accepted before the
 samples of its own symbol 0 are written. The testbench allows that for a
 restart alone. Its latency then counts from the last sample word of the
 symbol. Symbol 0 after a restart must wait for chips 0 to 15 of the new slot,
-and must not wait when they were written before the restart. A sample word with the first flag in mid-slot is taken without the
-hold check, so the testbench checks the hold of chip 0 only outside a slot.
+and must not wait when they were written before the restart. A sample word
+with the first flag in mid-slot is taken without the hold check, so the
+testbench checks the hold of chip 0 only outside a slot.
+
+From release 1.3, ``+test=reset_core`` and ``+test=restart`` end with
+sections of their own, each after a core reset, which print their name in
+the run's log and in a failure line:
+
+=========================  ==============  ========================================
+Section                    Run             Checks
+=========================  ==============  ========================================
+``restart_slow_field1``    ``restart``     one sample word every 60 cycles, the
+                                           front end going on with the old slot;
+                                           a restart in place of symbol 10 taken
+                                           at chip 192 of slot 1. No tap word of
+                                           the new symbol 0 before chip 15 of
+                                           slot 2, no sample word held over 16
+                                           cycles, every set compared
+``restart_slow_field2``    ``restart``     the same pace, a restart in place of
+                                           symbol 22 taken at chip 511 of slot 0,
+                                           while its field 2 still arrives; chip
+                                           496 of slot 1 and every other word
+                                           taken within 16 cycles
+``restart_samples_ahead``  ``restart``     slot 1 written whole and chip 0 of
+                                           slot 2 held; after 3,000 idle cycles a
+                                           restart in place of symbol 10. Chip 0
+                                           taken within 16 cycles, chip 496 at
+                                           once, the decision of symbol 22 held
+                                           until chip 511; overrun bit
+``slot_ended_field1``      ``restart``     slot 1 stops after chip 167 with
+                                           symbol 10 waiting, and slot 2 follows
+                                           from chip 0 in mid-slot. A decision
+                                           without the first flag offered after
+                                           the first word is taken only after chip
+                                           15, sends no taps and sets the
+                                           decision sync bit; ``decision_ready``
+                                           within 300 cycles of chip 15
+``slot_ended_field2``      ``restart``     slot 0 stops after chip 503 with
+                                           symbol 22 waiting, ``decision_ready``
+                                           low for 1,000 cycles, then slot 1 from
+                                           chip 0 in mid-slot; ``decision_ready``
+                                           within 300 cycles of its chip 15, no
+                                           sync bit, every set compared
+``reset_write``            ``reset_core``  a write of STEP or SCRAMBLE met by a
+                                           core reset 13 core cycles after
+                                           ``cfg_req`` rose; the register reads
+                                           the written value after the reset
+``reset_read``             ``reset_core``  a read of STEP met by a core reset of
+                                           one cycle; it returns the value from
+                                           before the reset if ``cfg_ack`` rose in
+                                           the window, else the reset value
+``reset_held``             ``reset_core``  a read and a write with ``cfg_req`` held
+                                           after ``cfg_ack``, met by a core reset;
+                                           ``cfg_ack`` falls and rises again with
+                                           the reset value after a read, and the
+                                           written value stays
+``reset_lowered``          ``reset_core``  as ``reset_held``, a write, with
+                                           ``cfg_req`` lowered during the reset;
+                                           the write is carried out again, with
+                                           no ``cfg_ack``
+``reset_window``           ``reset_core``  a core reset more than two cycles after
+                                           ``cfg_req`` fell leaves the reset value,
+                                           one while ``cfg_req`` is still high
+                                           leaves the written value, and one in
+                                           between leaves either
+=========================  ==============  ========================================
+
+From release 1.3 the testbench numbers the slots of samples and follows the
+rules of the interface description for restarts and for a first word in
+mid-slot. Words of a slot that a restart has left do not mark a field as in
+use, a first word in mid-slot drops the chips of the slot that it ends in
+field 2, and when that slot is tracked the next decision is symbol 0. Each of
+the sections that end a slot or restart it checks a bound on the wait of a
+sample word or of ``decision_ready``. The case data hold restarts
+only after symbol 21 of slot 0 and symbol 9 of slot 1, so the runs restart in
+place of symbols 10 and 22, and slot 1, which ends at chip 351 in the case,
+is run on to chip 863 with inverted chips of slot 0 that no compared symbol
+reads.
+
+The register port checker of release 1.3 counts the edges of ``reg_clk`` from
+each assertion of ``core_rst_n``. ``cfg_ack`` may rise during a core reset
+only on the first three, may fall while ``cfg_req`` is high only on the first
+four, and must have fallen by the fourth when ``cfg_ack`` and ``cfg_req`` were
+both high at the assertion. The requester's checks apply until ``cfg_ack``
+rises for a request, so that the testbench may lower ``cfg_req`` after a core
+reset has taken ``cfg_ack`` away. Each of the five register sections draws its
+timings from the seed, in six to twelve rounds, and ends each round with a
+plain write and read back.
 
 The partition testbench ``tb/pair_tb.sv`` drives one ``antenna_pair`` at its
 own ports, as the top would, and compares its tap stream with a partition case
