@@ -26,7 +26,7 @@ Command                    What it does
 =========================  ==================================================
 
 The sign-off command runs the same runs for its bench, coverage and mutant
-checks. All twelve runs together take about 17 s in the simulator, under
+checks. All twelve runs together take about 20 s in the simulator, under
 the 40 s that these checks allow.
 
 Test case files
@@ -382,6 +382,17 @@ Section                    Run             Checks
                                            chip 0 in mid-slot; ``decision_ready``
                                            within 300 cycles of its chip 15, no
                                            sync bit, every set compared
+``slot_ended_in_passes``   ``restart``     slot 1 ends 200 cycles into the passes
+                                           of its symbol 9; that symbol's taps
+                                           compared, ``decision_ready`` low for
+                                           1,000 cycles, then within 300 cycles
+                                           of chip 15, and the next decision is
+                                           symbol 0 of slot 2, compared. Slot 2
+                                           then ends in the passes of symbol 22,
+                                           a decision without the first flag is
+                                           discarded and sets the sync bit, and
+                                           symbol 0 of the next slot is framed
+                                           only
 ``reset_write``            ``reset_core``  a write of STEP or SCRAMBLE met by a
                                            core reset 13 core cycles after
                                            ``cfg_req`` rose; the register reads
@@ -605,6 +616,15 @@ power update stuck at 0              and 7,380, below 8,192.
 cleared in ``WAIT_SEEDS`` except     in ``WAIT_SEEDS``, because every run of
 when it leaves                       step, midamble or chip beats ends with
                                      it wrapping to 0.
+``register_block``: first stage of   The stage takes the inverted core reset
+``u_core_down_sync`` without reset   of the register side at every
+(release 1.3 on)                     ``reg_clk`` edge, during a
+                                     register-clock reset too. It differs
+                                     only while both resets are asserted,
+                                     and then shows the core reset one edge
+                                     sooner after the register-clock reset
+                                     ends, when the port is idle and waits
+                                     for the core reset to end either way.
 ===================================  =========================================
 
 The top's draw at release 1.1 is the same as at release 1.0, and the top
