@@ -203,10 +203,12 @@ class View:
 
 
 def read_figures(path):
-    """Clocks {name: period}, conditions and {(port, kind): (clock, ns)} of one corner's layout timing.
+    """Clocks {name: period}, conditions and {(port, kind, clock): ns} of one corner's layout timing.
 
     The line of conditions names each clock with its period. With one clock a
-    figure's line holds port, kind and time, and with more it ends with the clock.
+    figure's line holds port, kind and time, and with more it ends with the
+    clock, so that a port whose paths reach the registers of two clocks has a
+    line for each.
     """
     if not Path(path).is_file():
         raise CompareError(f"{path} is missing")
@@ -236,7 +238,9 @@ def read_figures(path):
         if len(words) != fields or words[1] not in KINDS or (fields == 4 and words[3] not in clocks):
             raise CompareError(f"{path}:{number}: unreadable line: {line}")
         clock = words[3] if fields == 4 else next(iter(clocks))
-        figures[(words[0], words[1])] = (clock, float(words[2]))
+        if (words[0], words[1], clock) in figures:
+            raise CompareError(f"{path}:{number}: a second line for {words[0]} {words[1]} against {clock}")
+        figures[(words[0], words[1], clock)] = float(words[2])
     if not figures:
         raise CompareError(f"{path} times no port")
     return clocks, conditions, figures
@@ -247,7 +251,7 @@ def compare(corner, view_path, figures_path, cell, limit, allowed_missing):
     clocks, conditions, figures = read_figures(figures_path)
     view = View(view_path, cell)
     rows, faults, notes = [], [], []
-    for (port, kind), (clock, layout) in sorted(figures.items()):
+    for (port, kind, clock), layout in sorted(figures.items()):
         if port not in view.pins:
             faults.append(f"{corner}: {port} has no pin in {view_path}")
             continue
@@ -265,8 +269,7 @@ def compare(corner, view_path, figures_path, cell, limit, allowed_missing):
     for port in sorted(set(view.pins) - set(clocks)):
         for kind in KINDS:
             for clock in clocks:
-                timed = figures.get((port, kind), (None,))[0] == clock
-                if not timed and view.figure(port, kind, clock, conditions) is not None:
+                if (port, kind, clock) not in figures and view.figure(port, kind, clock, conditions) is not None:
                     faults.append(f"{corner}: {port} has a {kind} arc that the layout does not time against {clock}")
     return clocks, conditions, rows, faults, notes
 

@@ -222,3 +222,33 @@ def test_line_without_its_clock_fails(tmp_path):
     completed, report = compare(tmp_path, view=TWO_CLOCK_VIEW, clocks={"ready": "reg_clk"})
     assert completed.returncode == 1
     assert "unreadable line: data_in[0]" in report
+
+
+def compare_lines(tmp_path, lines, view=TWO_CLOCK_VIEW):
+    liberty = tmp_path / "block_slow.lib"
+    liberty.write_text(view)
+    figures_path = tmp_path / "ports_slow.txt"
+    header = "# clock clk period 8.68 clock reg_clk period 32.55 data_slew 0.3 clock_slew 0.2 load 0.02"
+    figures_path.write_text("\n".join([header] + lines) + "\n")
+    report = tmp_path / "liberty_check.txt"
+    completed = subprocess.run([sys.executable, str(SCRIPT), "--cell", "block", "--corner", "slow", str(liberty),
+                                str(figures_path), "--report", str(report)], capture_output=True, text=True)
+    print(completed.stdout, completed.stderr)
+    return completed, report.read_text()
+
+
+def two_clock_lines():
+    return [f"{port}\t{kind}\t{value:.4f}\t{TWO_CLOCKS[port]}" for (port, kind), value in sorted(FIGURES.items())]
+
+
+def test_port_timed_against_a_second_clock_needs_its_arc(tmp_path):
+    completed, report = compare_lines(tmp_path, two_clock_lines() + ["data_in[0]\tsetup\t-0.3000\treg_clk"])
+    assert completed.returncode == 1
+    assert "slow: data_in[0] has no setup arc against reg_clk" in report
+    assert re.search(r"^slow\s+setup\s+data_in\[0\]\s+clk\s", report, re.M)
+
+
+def test_second_line_for_one_clock_fails(tmp_path):
+    completed, report = compare_lines(tmp_path, two_clock_lines() + ["data_in[0]\tsetup\t-0.2000\tclk"])
+    assert completed.returncode == 1
+    assert "a second line for data_in[0] setup against clk" in report

@@ -73,12 +73,22 @@ proc write_level_liberty {file design corner sdc} {
   write_timing_model -library_name ${design}_$corner -cell_name $design $file
 }
 
+# Worst slack from an input to the registers of one clock, INF without a path
+proc input_slack {port clock delay} {
+  set slack INF
+  foreach path [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+  }
+  return $slack
+}
+
 # Write the port timing that a timing view must reproduce
 #
 # Every port is timed from or to the edge of its own clock at the clock port,
 # with no uncertainty, at one data slew, clock slew and load. A port's clock is
 # the one that its delays in the constraints name, and the port is left out if
-# they name none. An input's setup is then the period less its setup slack and
+# they name none. An input is timed against each clock whose registers it
+# reaches. An input's setup is then the period less its setup slack and
 # its hold the negative of its hold slack. An output's late clock to output is
 # the period less its setup slack and its early one its hold slack. With more
 # than one clock, each line ends with the port's clock.
@@ -134,19 +144,28 @@ proc write_port_figures {file sdc clocks data_slew clock_slew load} {
   }
   set several [expr {[llength $clocks] > 1}]
 
-  # time the inputs
+  # Time the inputs against each clock whose registers they reach
+  #
+  # A reset reaches the registers of more than one clock, and a path to
+  # another clock's registers would be timed across the clocks. Each capturing
+  # clock therefore launches the input in turn, and only its own registers are
+  # timed, as the view's arcs are.
   set lines {}
   dict for {name entry} $inputs {
-    lassign $entry port clock
-    set tail [expr {$several ? "\t$clock" : ""}]
-    set late [get_property $port slack_max]
-    set early [get_property $port slack_min]
-    if {$late ne "INF"} {
-      lappend lines [format "%s\tsetup\t%.4f%s" $name [expr {$period($clock) - $late}] $tail]
+    lassign $entry port own
+    foreach clock $clocks {
+      set_input_delay 0 -clock $clock $port
+      set tail [expr {$several ? "\t$clock" : ""}]
+      set late [input_slack $port $clock max]
+      set early [input_slack $port $clock min]
+      if {$late ne "INF"} {
+        lappend lines [format "%s\tsetup\t%.4f%s" $name [expr {$period($clock) - $late}] $tail]
+      }
+      if {$early ne "INF"} {
+        lappend lines [format "%s\thold\t%.4f%s" $name [expr {-$early}] $tail]
+      }
     }
-    if {$early ne "INF"} {
-      lappend lines [format "%s\thold\t%.4f%s" $name [expr {-$early}] $tail]
-    }
+    set_input_delay 0 -clock $own $port
   }
 
   # time the outputs without derates
