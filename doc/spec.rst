@@ -296,8 +296,8 @@ next decision can be accepted. At ``P`` = 16 the passes take 2 x 256 cycles.
 
 With every decision offered as soon as it can be taken, decisions are accepted
 1,066 cycles apart, except that decision 22 comes 1,082 cycles after decision
-21, because the 16 beats of the midamble tail are sent between them. The busy
-time is therefore 1,082 cycles. The testbench reports the latency as ``FIGURE
+21, because the 16 beats of the midamble tail are sent between them (run Q1
+of the records). The busy time is therefore 1,082 cycles. The testbench reports the latency as ``FIGURE
 latency_cycles``. Its ``FIGURE symbol_cycles`` runs from an accepted decision
 to the later of its last tap word and the next rise of ``decision_ready``, but
 a rise in the cycle of a transfer is not counted, so with decisions waiting at

@@ -853,3 +853,38 @@ Control mutants caught      19 of 20         19 of 20
 The cycle figures equal those of releases 1.2 and 2.0, because the function
 and the RTL are those of release 2.0. The survivors are those of release 2.0,
 with the same reasons.
+
+Releases 1.3, 2.1 and 3.1
+-------------------------
+
+The testbench of these releases is that of its base release with the
+sections of ``+test=reset_core`` and ``+test=restart`` given above, the
+register port checker's windows, and ``REVISION`` at 0x13, 0x21 or 0x31. The
+twelve runs pass on the mended RTL at both clocks. On the 1.2 RTL
+``+test=reset_core`` and ``+test=restart`` fail at their first section, and
+each section run alone fails there with a message of its own (record of the
+releases, section Tests). The partition's testbench and figures are those of
+releases 2.0 and 3.0.
+
+The figures of the clean build's whole sign-off (runs S14 to S16, the same in
+all three parts):
+
+==========================  ===============  ===============
+Figure                      Top              Partition
+==========================  ===============  ===============
+Latency, cycles             1,066            1,039
+Busy time a symbol, cycles  1,066            1,035
+Lines covered               100%             100%
+Branches covered            99.8%            100%
+Mutants caught              26 of 30         27 of 30
+Control mutants caught      19 of 20         19 of 20
+==========================  ===============  ===============
+
+The one branch that no run reaches is the register side's wait, when it
+raises a request again after a core reset, for an acknowledge that is still
+in its synchronizer. That happens only when a core reset of a few cycles
+meets a request raised just before it, so that the core carries the access
+out after the reset before the register side has seen the reset. The top's
+survivors are the four of release 2.0 and the first stage of
+``u_core_down_sync`` without reset, with the reasons given in section
+Mutants.

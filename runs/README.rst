@@ -429,6 +429,127 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 0
      - 621,657 / 681,033
      - `Release 3.0 <2026-12-23-release-3.0.rst>`_
+   * - B1
+     - ``14b7eb5``
+     - tracker_top
+     - bench of 1.3 on the mended RTL: 12 of 12 runs pass; on the 1.2 RTL reset_core and restart fail, each of the 11 sections alone fails
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - Q1
+     - ``33f57fb``, scratch bench
+     - tracker_top
+     - workload run with each decision's acceptance cycle printed: 42 intervals of 1,066 cycles, one of 1,082 (decision 21 to 22)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - T13-1
+     - before ``6827f78``
+     - tracker_top
+     - release 1.3's top with 2.0's settings: 4 balance cells, trunk check 7 misses
+     - +2.365
+     - 0
+     - +0.068
+     - not read
+     - 0
+     - not read
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - T13-2
+     - before ``6827f78``
+     - tracker_top
+     - balance within 0.12 ns: no cell, trunk check 5 misses
+     - +2.362
+     - 0
+     - +0.089
+     - not read
+     - 0
+     - not read
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - T13-3
+     - ``6827f78``
+     - tracker_top
+     - and trunk nets with single cuts routed again: trunk check 0 misses
+     - +2.362
+     - 0
+     - +0.089
+     - 15
+     - 0
+     - 681,549
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - T21-1
+     - ``6827f78``
+     - tracker_top
+     - release 2.1's top, first build: trunk check 0 misses
+     - +1.482
+     - 0
+     - +0.091
+     - 19
+     - 0
+     - 676,964
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - T31-1
+     - ``6827f78``
+     - tracker_top
+     - release 3.1's top, first build: trunk check 0 misses
+     - +1.557
+     - 0
+     - +0.078
+     - 617
+     - 0
+     - 681,294
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - W32
+     - ``6827f78``
+     - both
+     - working sign-off runs: partitions 1.3, 2.0 and 3.0 pass (1.3 lacked its record row); tops fail the design check with 22 bench runs (at most 12)
+     - +0.995 / +1.377
+     - 0
+     - +0.082 / +0.036
+     - not read
+     - 0
+     - not read
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - S14
+     - ``14b7eb5``
+     - both
+     - release 3.1: clean build in a fresh clone, whole sign-off with ``--record``; SIGNOFF PASS at both levels (28 and 29 passed); every own check passes
+     - +0.177 / +1.540
+     - 0
+     - +0.128 / +0.036; flat +0.031
+     - 3,006 / 617
+     - 0
+     - 621,657 / 681,294
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - S15
+     - ``14b7eb5``
+     - both
+     - release 2.1 on S14's build: SIGNOFF PASS (28 and 29 passed); every own check passes
+     - +0.128 / +1.377
+     - 0
+     - +0.082 / +0.068; flat +0.068
+     - 24 / 19
+     - 0
+     - 616,040 / 676,964
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
+   * - S16
+     - ``14b7eb5``
+     - both
+     - release 1.3 on S14's build, the 2.0 partition at 8.68 ns: SIGNOFF PASS (28 and 29 passed); every own check passes
+     - +0.995 / +2.318
+     - 0
+     - +0.082 / +0.041; flat +0.034
+     - 24 / 15
+     - 0
+     - 616,040 / 681,549
+     - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
 
 
 RTL freeze
@@ -458,3 +579,10 @@ Releases 2.0 and 3.0 each set ``REVISION`` by a patch in ``eco/<release>``
 (0x20 and 0x30), with no other RTL change. The records are
 `Release 2.0 <2026-12-23-release-2.0.rst>`_ and
 `Release 3.0 <2026-12-23-release-3.0.rst>`_.
+
+Releases 1.3, 2.1 and 3.1 change the top's register block, sample router,
+symbol sequencer and top module by ``eco/1.3/mend.patch``, for three faults
+that the ten sections of run B1 show on the 1.2 RTL: a restarted slot tracked
+on the old slot's samples, a hang after the front end gives up a slot, and
+register accesses lost or misread across a core reset. The record is
+`Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_.
