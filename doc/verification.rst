@@ -702,8 +702,8 @@ value, so they show only after a core reset pulse between two edges with
   rings stay in step, so the other three still hold decisions back while the
   ring is full. The only change at the ports is that ``decision_ready`` opens
   one cycle later in most symbols. The documents bound that time only by the
-  latency of 1,300 cycles and the busy time of 1,440, and both stay at 1,066
-  cycles in ``+test=workload`` with the fault.
+  latency of 1,300 cycles and the busy time of 1,440, and the testbench's
+  figures of both stay at 1,066 cycles in ``+test=workload`` with the fault.
 
 The partition's sign-off draws its mutants from the partition's RTL and
 judges them with the partition testbench alone. The ``tap_store`` mutant
@@ -809,7 +809,7 @@ run S8 gave the same figures and survivors):
 Figure                      Top              Partition
 ==========================  ===============  ===============
 Latency, cycles             1,066            1,039
-Busy time a symbol, cycles  1,066            1,035
+Busy time a symbol, cycles  1,082            1,035
 Lines covered               100%             100%
 Branches covered            100%             100%
 Mutants caught              27 of 30         27 of 30
@@ -843,15 +843,18 @@ The figures of the clean build's whole sign-off of release 3.0 (run S13):
 Figure                      Top              Partition
 ==========================  ===============  ===============
 Latency, cycles             1,066            1,039
-Busy time a symbol, cycles  1,066            1,035
+Busy time a symbol, cycles  1,082            1,035
 Lines covered               100%             100%
 Branches covered            100%             100%
 Mutants caught              27 of 30         27 of 30
 Control mutants caught      19 of 20         19 of 20
 ==========================  ===============  ===============
 
-The cycle figures equal those of releases 1.2 and 2.0, because the function
-and the RTL are those of release 2.0. The survivors are those of release 2.0,
+The top's busy time is the 1,082 cycles between decisions 21 and 22 that run
+Q1 measured (specification, section Throughput and latency); the
+testbench's ``FIGURE symbol_cycles`` reads 1,066 in these runs. The cycle
+figures equal those of releases 1.2 and 2.0, because the function and the
+RTL are those of release 2.0. The survivors are those of release 2.0,
 with the same reasons.
 
 Releases 1.3, 2.1 and 3.1
@@ -873,7 +876,7 @@ all three parts):
 Figure                      Top              Partition
 ==========================  ===============  ===============
 Latency, cycles             1,066            1,039
-Busy time a symbol, cycles  1,066            1,035
+Busy time a symbol, cycles  1,082            1,035
 Lines covered               100%             100%
 Branches covered            99.8%            100%
 Mutants caught              26 of 30         27 of 30

@@ -95,7 +95,8 @@ failing section hides the sections after it in the same run.
 
 Run Q1, the workload run with the acceptance cycle of each decision printed
 (a scratch copy of the bench), gave 42 intervals of 1,066 cycles and one of
-1,082, from decision 21 to decision 22. That is the busy time that the
+1,082, from decision 21 to decision 22, on the mended RTL and on the 1.2 RTL
+alike. That is the busy time that the
 specification now gives; the bench's ``FIGURE symbol_cycles`` does not count
 a rise of ``decision_ready`` in the cycle of a transfer and stays at 1,066.
 

@@ -443,7 +443,7 @@ and is not repaired. Area is the standard-cell area after scan replacement.
    * - Q1
      - ``33f57fb``, scratch bench
      - tracker_top
-     - workload run with each decision's acceptance cycle printed: 42 intervals of 1,066 cycles, one of 1,082 (decision 21 to 22)
+     - workload run with each decision's acceptance cycle printed: 42 intervals of 1,066 cycles, one of 1,082 (decision 21 to 22), on the mended and the 1.2 RTL
      - not run
      - not run
      - not run
