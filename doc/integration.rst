@@ -183,8 +183,11 @@ Clock         Corner  Insertion delay   Skew      Run
 ``reg_clk``   fast    0.459 ns          0.035 ns  S5, flat timing
 ============  ======  ================  ========  ===============================
 
-These figures were measured on the 115.2 MHz layout. The limits of 5.1 ns of
-insertion delay and 0.7 ns of skew hold in every release.
+These figures were measured on the 1.0 layout at 115.2 MHz. On the delivered
+parts the flat timing check gives, at the slow corner over every register,
+2.719 ns and 0.355 ns (1.3, run S16), 2.715 ns and 0.358 ns (2.1, S15) and
+2.876 ns and 0.405 ns (3.1, S14). The limits of 5.1 ns of insertion delay and
+0.7 ns of skew hold in every release.
 
 Resets
 ------
@@ -348,26 +351,20 @@ holds the last ``core_clk`` flop's data for half a period.
 =======  ==========  =============  =================================  ============
 Chain    Flops       Per partition  Top                                Output clock
 =======  ==========  =============  =================================  ============
-0 to 2   3,807 each  711            963 ``core_clk`` flops             ``core_clk``
-3        3,801       711            957 ``core_clk`` flops             ``core_clk``
-4, 5     3,807 each  711            963 ``core_clk`` flops             ``core_clk``
-6        3,803       711            959 ``core_clk`` flops             ``core_clk``
-7        3,864       706            952 ``core_clk`` flops, the        ``reg_clk``
-                                    latch, 88 ``reg_clk`` flops
+0 to 6   3,806 each  711            962 ``core_clk`` flops             ``core_clk``
+7        3,875       706            956 ``core_clk`` flops, the        ``reg_clk``
+                                    latch, 95 ``reg_clk`` flops
 =======  ==========  =============  =================================  ============
 
-Release 1.2 adds no flop, so its chains are those of release 1.1. Release 1.1
-adds 32 ``core_clk`` flops at the top (ADAPT_HOLD and its copy).
-Each joins one of chains 0 to 6 between the two flops of the top's segment
-where it adds the least wire, at most six to a chain, so that those chains
-stay within six flops of each other and no flop is sent across the die.
-Chain 3 passes far from the register block and takes none. Chain 7 keeps its
-1.0 length, because its ``reg_clk`` flops can only follow its lockup latch,
-and as the longest chain it alone sets the shift length.
+These are the chains of releases 1.3, 2.1 and 3.1, whose top holds 7,785
+flops and whose partitions hold 5,683 each. The placement stitches the top's
+flops by location behind ``u_pair3``, and chain 7 takes the ``reg_clk`` flops
+behind its lockup latch, so that as the longest chain it alone sets the shift
+length.
 
 To shift, hold ``scan_en`` and ``scan_mode`` at 1 and both resets inactive, and
 drive ``core_clk`` and ``reg_clk`` from one edge at 40 ns (25 MHz). A full
-load takes 3,864 shift cycles. The clock gates take their test enable from
+load takes 3,875 shift cycles. The clock gates take their test enable from
 ``scan_en``, so every flop is clocked while you shift.
 
 In shift mode the two clocks are timed as one synchronous pair, and the only
@@ -399,24 +396,28 @@ Each level's timing views are compared with the layout's own port timing
 the median slews and loads of its pins in the routed top. The top is timed as
 you would drive it, each port on the clock that its constraints name: the
 slews that ``sg13g2_buf_4`` gives at the slow corner (0.040 ns at the median
-data input, 0.23 ns at the clock pins) and 10 fF of load. On the release 1.2
+data input, 0.23 ns at the clock pins) and 10 fF of load. On the release 3.1
 build the largest differences are:
 
 ======  ===========================  ========================================
 Corner  ``antenna_pair``             ``tracker_top``
 ======  ===========================  ========================================
-slow    -1.1 ps, ``tap_data[7]``,    -5.3 ps, ``reg_rst_n`` recovery against
-        early clock to output        ``reg_clk``
-typ     -1.6 ps, ``tap_data[7]``,    -4.8 ps, ``cfg_wdata[7]`` setup
+slow    -1.5 ps, ``tap_data[10]``,   -4.5 ps, ``decision_data[54]`` setup
         early clock to output
-fast    -1.2 ps, ``status_done``,    -5.2 ps, ``reg_rst_n`` recovery
+typ     -1.7 ps, ``tap_data[29]``,   -5.1 ps, ``cfg_wdata[6]`` setup
+        early clock to output
+fast    -1.3 ps, ``status_done``,    -5.1 ps, ``cfg_wdata[6]`` setup
         early clock to output
 ======  ===========================  ========================================
 
+Releases 1.3 and 2.1 stay within 1.0 ps (partition) and 5.3 ps (top). From
+release 1.3 ``core_rst_n`` also has a recovery arc against ``reg_clk``,
+because it reaches the register port's synchronizer on that clock.
+
 The top's setup checks in the view are slightly optimistic at its south-edge
 ports, whose wires inside the block are long. At the 0.3 ns slew that a
-``sg13g2_buf_4`` gives at the register port, the difference reaches -22 ps
-(``cfg_wdata[3]``), still within the limit.
+``sg13g2_buf_4`` gives at the register port, the difference reached -22 ps
+(``cfg_wdata[3]``) on the release 1.2 build, still within the limit.
 
 ``NAME.v`` is for simulation and timing and ``NAME_lvs.v`` for LVS. Both
 instantiate ``antenna_pair`` as ``u_pair0`` to ``u_pair3``, whose netlists are
