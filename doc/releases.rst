@@ -359,6 +359,10 @@ Releases 1.3, 2.1 and 3.1
 - In run S15 the partition's build step met the concurrent S16 build at a
   stamp file and stopped; the layouts were already built and the step was
   repeated alone afterwards.
+- CI now takes about 44 minutes against its 20-minute aim, mostly in the
+  top's function checks (the 3.1 top with coverage and mutants took 483 s),
+  because ``+test=restart`` runs its six sections in about 12 s and the
+  mutant check repeats it.
 
 The compact die (3.1, with the partition of 3.0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
