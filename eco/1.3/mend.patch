@@ -393,7 +393,20 @@ diff -ruN a/rtl/top/symbol_sequencer.sv b/rtl/top/symbol_sequencer.sv
                symbol <= 6'd0;
                seed_set_loaded <= 1'b0;
                state <= WAIT_SEEDS;
-@@ -259,18 +295,23 @@
+@@ -249,28 +285,35 @@
+ 
+   // Open the decision port once every condition holds and keep it open until
+   // a decision arrives, because the port takes exactly one decision per opening.
++  // Close it when the next symbol's chips are gone, as after a cut, whose next
++  // symbol 0 waits for the new slot's chips.
+   always_ff @(posedge core_clk or negedge core_reset_n) begin
+     if (!core_reset_n) begin
+       decision_allowed <= 1'b0;
+     end else if (state == WAIT_DECISION && !decision_arrival) begin
+-      decision_allowed <= decision_allowed | (seed_set_loaded & alive & all_free & samples_now);
++      decision_allowed <= samples_now & (decision_allowed | (seed_set_loaded & alive & all_free));
+     end else begin
+       decision_allowed <= 1'b0;
      end
    end
  
