@@ -77,7 +77,8 @@ every word.
 A word with ``sample_first`` in mid-slot ends the slot whose chips were
 arriving, and drops that slot's chips in field 2. If the ended slot is the one
 being tracked, the tracker gives it up. The tracked slot is the one whose
-symbol 0 has started its passes, if no decision with ``decision_first`` has
+symbol 0 has started its passes and whose symbol 43 has not finished them, if
+no decision with ``decision_first`` has
 restarted it since and no chip 0 of a later slot has arrived since. The symbol
 whose passes are running then finishes and sends its taps, and the next
 decision is symbol 0 of the new slot. That decision must carry
@@ -152,8 +153,9 @@ The port uses a four-phase handshake on ``reg_clk``:
 3. You lower ``cfg_req``; the block then lowers ``cfg_ack``.
 
 You must hold the request inputs until ``cfg_ack`` rises, and keep
-``cfg_req`` low until ``cfg_ack`` has fallen. An access takes about ten
-register-clock cycles. Every address is acknowledged. All 16 address bits are
+``cfg_req`` low until ``cfg_ack`` has fallen. ``cfg_ack`` rises about 6
+register-clock cycles after ``cfg_req`` and falls about 7 after ``cfg_req``
+falls. Every address is acknowledged. All 16 address bits are
 decoded: unmapped addresses read 0 and ignore writes, and bits outside a
 register's fields read 0.
 
