@@ -545,3 +545,15 @@ and supply taps) gives the cause and the fix.
        interface gives the windows in ``reg_clk`` cycles.
      - The five register sections of ``+test=reset_core`` and the register
        port checker of release 1.3.
+   * - R31
+     - The front end ends the tracked slot while the port is open for a
+       symbol whose chips are written. The opening stays set for the new
+       slot's symbol 0, so its decision is accepted about 130 cycles after
+       chip 0 and its last tap word leaves over 2,000 cycles after it.
+     - medium
+     - The opening of the decision port also needs the next symbol's chips,
+       so ``decision_ready`` falls at most 8 cycles after the word with
+       ``sample_first`` and rises once chips 0 to 15 of the new slot are
+       written (releases 1.3, 2.1 and 3.1).
+     - The section ``slot_ended_ready`` of ``+test=two_slots``, in field 1
+       and in field 2.

@@ -84,8 +84,11 @@ whose passes are running then finishes and sends its taps, and the next
 decision is symbol 0 of the new slot. That decision must carry
 ``decision_first``, and one without the flag is accepted, discarded and sets
 the decision-sync status bit. Symbol 0 starts with the live taps, the seed set
-and the steps already sent, and waits for chips 0 to 15 of the new slot. A
-decision transferred in the same cycle as the word with ``sample_first``, or
+and the steps already sent, and waits for chips 0 to 15 of the new slot.
+``decision_ready`` falls at most 8 cycles after the word with ``sample_first``
+is transferred and stays low until these chips are written. A decision
+transferred in the meantime is symbol 0 of the new slot and also waits for
+them. A decision transferred in the same cycle as the word with ``sample_first``, or
 earlier, is still tracked as a symbol of the old slot. A slot that is not the
 tracked one is ended without any effect on tracking.
 

@@ -343,8 +343,8 @@ and must not wait when they were written before the restart. A sample word
 with the first flag in mid-slot is taken without the hold check, so the
 testbench checks the hold of chip 0 only outside a slot.
 
-From release 1.3, ``+test=reset_core`` and ``+test=restart`` end with
-sections of their own, each after a core reset, which print their name in
+From release 1.3, ``+test=reset_core``, ``+test=restart`` and
+``+test=two_slots`` end with sections of their own, each after a core reset, which print their name in
 the run's log and in a failure line:
 
 =========================  ==============  ========================================
@@ -393,6 +393,20 @@ Section                    Run             Checks
                                            discarded and sets the sync bit, and
                                            symbol 0 of the next slot is framed
                                            only
+``slot_ended_ready``       ``two_slots``   on the restart case, slot 0 stops after
+                                           chip 519 with the port open for symbol
+                                           22, and slot 1 follows from chip 0 in
+                                           mid-slot. Slot 1 then stops after chip
+                                           183 with the port open for symbol 10,
+                                           and slot 2 follows. Each time
+                                           ``decision_ready`` is low within 16
+                                           cycles of chip 0 and until chip 15 is
+                                           taken, and symbol 0 with the first flag,
+                                           offered 20 to 200 cycles after chip 0
+                                           and held, is accepted within 300 cycles
+                                           of chip 15. Its taps are compared and
+                                           its last tap word leaves within 1,300
+                                           cycles
 ``reset_write``            ``reset_core``  a write of STEP or SCRAMBLE met by a
                                            core reset 13 core cycles after
                                            ``cfg_req`` rose; the register reads
