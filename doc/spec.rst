@@ -636,7 +636,8 @@ The sample router tags each word that starts a slot in mid-slot, and stops
 counting the words of a slot that a restart has left, until the next chip 0.
 The symbol sequencer releases both fields of the old slot on a restart unless
 a newer slot has begun, and gives up the slot in progress when the front end
-cuts it. The register block sees a core reset through a synchronizer on
+cuts it. Its decision port is then closed until chips 0 to 15 of the new slot
+are written. The register block sees a core reset through a synchronizer on
 ``reg_clk``, lowers ``cfg_ack`` and has the access carried out again after the
 reset, and its core side starts an access only on a request raised after the
 reset. The behaviour at the ports is in the interface description (sections
@@ -650,8 +651,8 @@ built at 7.8125 ns, so it meets the 1.x clock and its larger boundary budget
 (4.3 ns for the top's side) as well, and it is signed off again at 8.68 ns for
 release 1.3. The outline, pins, grid, supply taps and spare islands of each
 part stay as they were. Release 1.3's top stops its clock balance within
-0.12 ns, which needs no delay cell beside a branch repeater, and routes again
-a trunk net whose cuts stay single, as release 3.0 does.
+0.12 ns and routes again a trunk net whose cuts stay single, as release 3.0
+does.
 
 Release 3.0, the compact die
 ----------------------------

@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] .. 2.0 tracker_t
 # about 0.1 ns later than the partitions' at the slow corner. Within 0.06 ns
 # that took one sg13g2_buf_2 beside each branch repeater, and the route left
 # six single Via4 cuts on the trunk. The port budgets allow 0.7 ns of skew
-# between the levels, so the balance stops within 0.12 ns and adds no cell.
+# between the levels, so the balance stops within 0.12 ns.
 set balance_tolerance 0.12
 
 # route
