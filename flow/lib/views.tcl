@@ -74,10 +74,16 @@ proc write_level_liberty {file design corner sdc} {
 }
 
 # Worst slack from an input to the registers of one clock, INF without a path
+#
+# The search gives one path for each path group, and a reset's recovery checks
+# stand in a group of their own, so the least slack of them all is taken.
 proc input_slack {port clock delay} {
   set slack INF
   foreach path [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 1] {
-    set slack [get_property $path slack]
+    set path_slack [get_property $path slack]
+    if {$slack eq "INF" || $path_slack < $slack} {
+      set slack $path_slack
+    }
   }
   return $slack
 }
