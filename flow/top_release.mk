@@ -35,5 +35,5 @@ $(RELEASE_TOP_$(1))/gds.png: $(RELEASE_TOP_$(1))/final.gds scripts/gds_picture.p
 endef
 
 $(eval $(call top_release_rules,1.3,2.0,constraints,flow/1.3,flow/1.3/tracker_top.tcl flow/3.0/trunk_cuts.tcl flow/lib/trunk_layers.tcl $(GRADE_LIBRARY)))
-$(eval $(call top_release_rules,2.1,2.0,constraints/2.0,flow/2.0,$(GRADE_LIBRARY)))
+$(eval $(call top_release_rules,2.1,2.0,constraints/2.0,flow/2.1,flow/2.1/tracker_top.tcl flow/3.0/trunk_cuts.tcl flow/lib/trunk_layers.tcl $(GRADE_LIBRARY)))
 $(eval $(call top_release_rules,3.1,3.0,constraints/2.0,flow/3.0,$(COMPACT_TOP_LIBRARY)))
