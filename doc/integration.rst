@@ -185,8 +185,8 @@ Clock         Corner  Insertion delay   Skew      Run
 
 These figures were measured on the 1.0 layout at 115.2 MHz. On the delivered
 parts the flat timing check gives, at the slow corner over every register,
-2.719 ns and 0.355 ns (1.3, run S16), 2.715 ns and 0.358 ns (2.1, S15) and
-2.876 ns and 0.405 ns (3.1, S14). The limits of 5.1 ns of insertion delay and
+2.826 ns and 0.360 ns (1.3, run S19), 2.822 ns and 0.370 ns (2.1, S18) and
+2.870 ns and 0.395 ns (3.1, S17). The limits of 5.1 ns of insertion delay and
 0.7 ns of skew hold in every release.
 
 Resets
@@ -402,15 +402,15 @@ build the largest differences are:
 ======  ===========================  ========================================
 Corner  ``antenna_pair``             ``tracker_top``
 ======  ===========================  ========================================
-slow    -1.5 ps, ``tap_data[10]``,   -4.5 ps, ``decision_data[54]`` setup
+slow    -1.5 ps, ``tap_data[10]``,   -4.9 ps, ``reg_rst_n`` setup
         early clock to output
-typ     -1.7 ps, ``tap_data[29]``,   -5.1 ps, ``cfg_wdata[6]`` setup
+typ     -1.7 ps, ``tap_data[29]``,   -5.2 ps, ``reg_rst_n`` setup
         early clock to output
-fast    -1.3 ps, ``status_done``,    -5.1 ps, ``cfg_wdata[6]`` setup
+fast    -1.3 ps, ``status_done``,    -5.2 ps, ``reg_rst_n`` setup
         early clock to output
 ======  ===========================  ========================================
 
-Releases 1.3 and 2.1 stay within 1.0 ps (partition) and 5.3 ps (top). From
+Releases 1.3 and 2.1 stay within 1.0 ps (partition) and 5.4 ps (top). From
 release 1.3 ``core_rst_n`` also has a recovery arc against ``reg_clk``,
 because it reaches the register port's synchronizer on that clock.
 

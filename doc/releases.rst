@@ -77,36 +77,36 @@ partition first.
      - The compact die. Its partition is delivered in 3.1.
    * - 1.3
      - 1.2
-     - ``14b7eb5``
-     - S16
-     - ``e02c3718...``, ``fe378df1...``
+     - ``276b885``
+     - S19
+     - ``e02c3718...``, ``d55e8bf4...``
      - Delivered, 115.2 MHz, ``REVISION`` 0x13: the mend, the top
        implemented again on the partition of 2.0.
    * - 2.1
      - 2.0
-     - ``14b7eb5``
-     - S15
-     - ``e02c3718...``, ``1f3b1337...``
+     - ``276b885``, layout ``621e7f0``
+     - S18
+     - ``e02c3718...``, ``15ee7558...``
      - Delivered, 128 MHz, ``REVISION`` 0x21: the mend, the top
        implemented again on the partition of 2.0.
    * - 3.1
      - 3.0
-     - ``14b7eb5``
-     - S14
-     - ``34d80911...``, ``d85dd252...``
+     - ``276b885``
+     - S17
+     - ``34d80911...``, ``5e57f93f...``
      - Delivered, the compact 128 MHz die, ``REVISION`` 0x31: the mend, the
        top implemented again on the partition of 3.0.
 
-Both levels of releases 1.3, 2.1 and 3.1 are signed off on one clean build
-of commit ``14b7eb5`` in a fresh clone. The whole run of the sign-off command
-ends ``SIGNOFF PASS`` on ``antenna_pair`` and on ``tracker_top`` of each part
-(runs S14 for 3.1, S15 for 2.1 and S16 for 1.3), in both modes at the slow,
-typical and fast corners, with the kit's main and extra DRC rules, and every
-one of the project's own checks passes on that build. The layouts were built
-from empty at ``c8976ae``, whose layout inputs are those of ``14b7eb5``, and
-the clone then moved to ``14b7eb5``, where make found every stage up to date.
-The partitions were signed off at ``33f57fb`` and the tops at ``14b7eb5``;
-the commits between them change only the bench of the tops and documents.
+Both levels of releases 1.3, 2.1 and 3.1 are signed off on one build of
+design commit ``276b885``, with the 2.1 top's layout at ``621e7f0``. The whole
+run of the sign-off command ends ``SIGNOFF PASS`` on ``antenna_pair`` and on
+``tracker_top`` of each part (runs S17 for 3.1, S18 for 2.1 and S19 for 1.3),
+in both modes at the slow, typical and fast corners, with the kit's main and
+extra DRC rules, and every one of the project's own checks passes on that
+build. The partitions of 2.0 and 3.0 were signed off at ``4598c83``, whose
+partition configurations, RTL and bench are those of ``276b885``. A fresh
+clone of ``692e3ec`` built the same bytes for every layout (run C17), and moved to
+``621e7f0`` it built the 2.1 top of run S18.
 The runs with the release bars (``--release``) were not made.
 ``signoff/pending`` is empty. What is not signed off is listed under Open
 items below.
@@ -156,14 +156,16 @@ The records of the releases are `Release 1.1
 <../runs/2026-12-23-release-1.2.rst>`_, `Release 2.0
 <../runs/2026-12-23-release-2.0.rst>`_, `Release 3.0
 <../runs/2026-12-23-release-3.0.rst>`_ and `Releases 1.3, 2.1 and 3.1
-<../runs/2026-12-24-releases-1.3-2.1-3.1.rst>`_.
+<../runs/2026-12-24-releases-1.3-2.1-3.1.rst>`_, with the decision port's
+fix in `Decision port after a cut
+<../runs/2026-12-24-decision-port-after-cut.rst>`_.
 
 Figures of each part
 --------------------
 
 Slack is from the sign-off command on extracted parasitics, with 5% derates,
 0.25 ns setup and 0.05 ns hold uncertainty. The own checks' figures are from
-the same clean build of ``14b7eb5`` (runs S14 to S16). Releases 1.3 and 2.1
+the same build (runs S17 to S19). Releases 1.3 and 2.1
 have the partition of release 2.0, judged at 8.68 ns for 1.3, and 3.1 has
 that of release 3.0. The figures of earlier releases are in their records.
 
@@ -172,9 +174,9 @@ that of release 3.0. The figures of earlier releases are in their records.
 
    * - Target
      - Specification
-     - 1.3, 115.2 MHz (S16)
-     - 2.1, 128 MHz (S15)
-     - 3.1, compact 128 MHz (S14)
+     - 1.3, 115.2 MHz (S19)
+     - 2.1, 128 MHz (S18)
+     - 3.1, compact 128 MHz (S17)
      - State
    * - Setup, partition
      - slack >= 0 ns, every mode and corner; 3.x: >= +0.10 ns functional,
@@ -185,20 +187,20 @@ that of release 3.0. The figures of earlier releases are in their records.
      - met
    * - Setup, top
      - as for the partition
-     - func: +2.318 slow, +2.948 typical, +3.308 fast; shift: +16.886 slow
-     - func: +1.377 slow, +2.011 typical, +2.378 fast; shift: +17.020 slow
-     - func: +1.540 slow, +2.118 typical, +2.452 fast; shift: +16.836 slow
+     - func: +2.026 slow, +2.781 typical, +3.207 fast; shift: +17.122 slow
+     - func: +1.263 slow, +1.948 typical, +2.338 fast; shift: +17.186 slow
+     - func: +1.485 slow, +2.084 typical, +2.431 fast; shift: +17.028 slow
      - met
    * - Hold
      - slack >= 0 ns, every mode and corner
-     - partition +0.082, top +0.041 (fast, both modes); flat +0.034
-     - partition +0.082, top +0.068 (fast, both modes); flat +0.068
-     - partition +0.128, top +0.036 (fast, both modes); flat +0.031
+     - partition +0.082, top +0.060 (fast, both modes); flat +0.060
+     - partition +0.082, top +0.045 (fast, both modes); flat +0.045
+     - partition +0.128, top +0.064 (fast, both modes); flat +0.064
      - met
    * - Flat setup over every register of every level
      - slack >= 0 ns; 3.x: >= +0.10 ns
      - +0.995 (slow)
-     - +0.127 (slow)
+     - +0.127 ns (slow)
      - +0.175 (slow)
      - met
    * - Decision to last tap word
@@ -215,22 +217,23 @@ that of release 3.0. The figures of earlier releases are in their records.
      - met
    * - Clock insertion delay and skew
      - <= 5.1 ns and <= 0.7 ns over all levels (slow)
-     - 2.719 ns and 0.355 ns
-     - 2.715 ns and 0.358 ns
-     - 2.876 ns and 0.405 ns
+     - 2.826 ns and 0.360 ns
+     - 2.822 ns and 0.370 ns
+     - 2.870 ns and 0.395 ns
      - met
    * - Clock trunk
      - twice minimum width, double cuts from Metal4 up, port to each
        partition's first buffer
-     - 11 nets, 183 vias, no miss
-     - 11 nets, 170 vias, no miss
-     - 11 nets, 165 vias, no miss; no trunk metal above Metal5
+     - 15 nets (4 of them behind the balance's delay cells), 214 vias, no
+       miss
+     - 15 nets, 188 vias, no miss
+     - 11 nets, 158 vias, no miss; no trunk metal above Metal5
      - met
    * - Static IR drop
      - <= 2% per rail at 1.25 times the grade's peak, levels added
-     - 0.610% (top 0.461% and partition 0.030% at peak)
-     - 0.674% (top 0.509% and partition 0.033% at peak)
-     - 0.659% (top 0.493% and partition 0.060% at peak)
+     - 0.612% (top 0.462% and partition 0.030% at peak)
+     - 0.677% (top 0.512% and partition 0.033% at peak)
+     - 0.647% (top 0.483% and partition 0.060% at peak)
      - met
    * - Current density
      - <= half the LEF DC limit at 1.25 times the grade's peak
@@ -240,9 +243,9 @@ that of release 3.0. The figures of earlier releases are in their records.
      - met
    * - Power at the workload
      - recorded
-     - partition 30.17 mW, top 128.74 mW with its four partitions
-     - partition 33.52 mW, top 143.00 mW
-     - partition 33.97 mW, top 144.98 mW
+     - partition 30.17 mW, top 128.79 mW with its four partitions
+     - partition 33.52 mW, top 142.95 mW
+     - partition 33.97 mW, top 144.89 mW
      - recorded
    * - Scan shift through every chain
      - every chain shifts its pattern intact on the final netlists
@@ -279,15 +282,15 @@ that of release 3.0. The figures of earlier releases are in their records.
    * - Spare cells
      - islands within about 100 um of every logic cell, about 2% of the
        level's cells
-     - partition 696 cells (2.42%); top 67 islands, 804 cells (4.20%)
-     - partition 696 cells (2.42%); top 65 islands, 780 cells (4.09%)
+     - partition 696 cells (2.42%); top 65 islands, 780 cells (4.10%)
+     - partition 696 cells (2.42%); top 66 islands, 792 cells (4.14%)
      - partition 672 cells (2.34%); top 60 islands, 720 cells (3.71%)
      - partition met; top over 2% (see Open items)
    * - Timing views
      - within the Liberty comparison's limit (50 ps) of the routed ports
      - partition 1.0 ps, top 5.3 ps
-     - partition 1.0 ps, top 5.2 ps
-     - partition 1.7 ps, top 5.1 ps
+     - partition 1.0 ps, top 5.4 ps
+     - partition 1.7 ps, top 5.2 ps
      - met
    * - Outline
      - die <= 8,511,400 um2, partition <= 1,651,700 um2; 3.x: die <=
@@ -300,9 +303,9 @@ that of release 3.0. The figures of earlier releases are in their records.
      - met
    * - Size
      - 24,000 cells a partition (corrected from 16,000); 13,000 top
-     - 24,266 and 14,256 cells synthesized
-     - 24,266 and 14,250
-     - 24,266 and 14,296
+     - 24,266 and 14,259 cells synthesized
+     - 24,266 and 14,285
+     - 24,266 and 14,261
      - recorded
    * - RTL coverage and mutants
      - 90% lines and branches; 85% and 70% of mutants, each level's own
@@ -320,9 +323,9 @@ that of release 3.0. The figures of earlier releases are in their records.
      - met
    * - Sign-off
      - SIGNOFF PASS at every level
-     - ``antenna_pair-1.3`` PASS (28 passed), ``tracker_top-1.3`` PASS (29)
-     - ``antenna_pair-2.0`` PASS (28), ``tracker_top-2.1`` PASS (29)
-     - ``antenna_pair-3.0`` PASS (28), ``tracker_top-3.1`` PASS (29)
+     - ``antenna_pair-1.3`` PASS (30 passed), ``tracker_top-1.3`` PASS (30)
+     - ``antenna_pair-2.0`` PASS (30), ``tracker_top-2.1`` PASS (30)
+     - ``antenna_pair-3.0`` PASS (30), ``tracker_top-3.1`` PASS (30)
      - met
 
 Open items
@@ -338,6 +341,8 @@ Releases 1.3, 2.1 and 3.1
 - The testbench compares symbol 0 of a slot that begins during the passes of
   a field 2 symbol only for its framing, and restarts only in place of
   symbols 10 and 22, because the case data hold no taps for other restarts.
+  For the same reason ``slot_ended_ready`` ends the tracked slot only with
+  symbol 10 or 22 waiting, and it runs both cuts after one core reset.
   In ``reset_read`` every acknowledge came in the window, so the branch that
   expects the reset value is not reached, and in ``reset_window`` every core
   reset within two cycles after the fall of ``cfg_req`` carried the write out
@@ -349,20 +354,20 @@ Releases 1.3, 2.1 and 3.1
 - The top's draw leaves a fifth survivor, the first stage of the register
   port's ``core_down`` synchronizer without its reset, with its reason in
   the verification plan (26 of 30 mutants caught).
-- Release 1.3's top stops its clock balance within 0.12 ns, so its
-  partitions stand 0.096 ns early against the top's registers at the slow
-  corner, and its route stage routes again the trunk nets whose cuts stay
-  single (runs T13-1 to T13-3).
+- Release 1.3's top stops its clock balance within 0.12 ns, and the route
+  stages of 1.3 and 2.1 route again the trunk nets whose cuts stay single,
+  with the step of release 3.0 (runs T13-4 and T21-3). Both tops have one
+  delay cell of the balance beside each branch repeater.
 - The release runs with the sign-off command's release bars
   (``signoff run --release``) were not made for 1.3, 2.1 and 3.1. The whole
-  runs S14 to S16 include the extra DRC rules.
-- In run S15 the partition's build step met the concurrent S16 build at a
-  stamp file and stopped; the layouts were already built and the step was
-  repeated alone afterwards.
-- CI now takes about 44 minutes against its 20-minute aim, mostly in the
-  top's function checks (the 3.1 top with coverage and mutants took 483 s),
-  because ``+test=restart`` runs its six sections in about 12 s and the
-  mutant check repeats it.
+  runs S17 to S19 include the extra DRC rules.
+- The sign-off runs S17 to S19 were made in the working build, not in a
+  fresh clone. Run C17 built every layout of the three parts from empty in a
+  fresh clone, to the same bytes.
+- CI takes about 28 minutes against its 20-minute aim (``dc009e5``), mostly
+  in the top's function checks (the 3.1 top with coverage and mutants took
+  595 s), because ``+test=restart`` runs its six sections in about 12 s and
+  the mutant check repeats every run.
 
 The compact die (3.1, with the partition of 3.0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,7 +401,7 @@ Every part
 
 - Neither level has metal fill, so the kit's density rules were not run. Fill
   is left to the chip, as the integration guide says.
-- The top's spares are above about 2% of its cells (4.20% in 1.3, 4.09% in
+- The top's spares are above about 2% of its cells (4.10% in 1.3, 4.14% in
   2.1, 3.71% in 3.1), since its strip needs three rows of islands to keep
   every cell within 100 um of one.
 - The partition's router check reports redundant Metal1 wiring loops, each a

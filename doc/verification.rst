@@ -875,7 +875,8 @@ Releases 1.3, 2.1 and 3.1
 -------------------------
 
 The testbench of these releases is that of its base release with the
-sections of ``+test=reset_core`` and ``+test=restart`` given above, the
+sections of ``+test=reset_core``, ``+test=restart`` and ``+test=two_slots``
+given above, the
 register port checker's windows, and ``REVISION`` at 0x13, 0x21 or 0x31. The
 twelve runs pass on the mended RTL at both clocks. On the 1.2 RTL
 ``+test=reset_core`` and ``+test=restart`` fail at their first section, and
@@ -883,8 +884,8 @@ each section run alone fails there with a message of its own (record of the
 releases, section Tests). The partition's testbench and figures are those of
 releases 2.0 and 3.0.
 
-The figures of the clean build's whole sign-off (runs S14 to S16, the same in
-all three parts):
+The figures of the whole sign-off (runs S17 to S19, the same in all three
+parts):
 
 ==========================  ===============  ===============
 Figure                      Top              Partition

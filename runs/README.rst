@@ -551,6 +551,116 @@ and is not repaired. Area is the standard-cell area after scan replacement.
      - 616,040 / 681,549
      - `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_
 
+   * - B2
+     - ``276b885``
+     - tracker_top
+     - RTL function checks: section ``slot_ended_ready``; 12 runs pass on 1.3, 2.1 and 3.1, the section fails on the RTL before the mend
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - T13-4
+     - ``4598c83``
+     - tracker_top
+     - release 1.3's top on the mended RTL: 4 balance cells, trunk check 0 misses
+     - +2.132
+     - 0
+     - +0.070
+     - 12
+     - 0
+     - 682,427
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - T21-2
+     - ``4598c83``
+     - tracker_top
+     - release 2.1's top on the mended RTL: 4 balance cells, trunk check 3 misses
+     - +1.291
+     - 0
+     - +0.087
+     - 25
+     - 0
+     - not read
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - T31-2
+     - ``4598c83``
+     - tracker_top
+     - release 3.1's top on the mended RTL: trunk check 0 misses
+     - +1.586
+     - 0
+     - +0.083
+     - 543
+     - 0
+     - 677,711
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - W33
+     - ``4598c83``
+     - tracker_top
+     - ``--only slack,electrical,clocks`` on T13-4, T21-2 and T31-2: pass
+     - +2.026 / +1.263 / +1.485
+     - 0
+     - +0.060 / +0.045 / +0.064
+     - n/a
+     - n/a
+     - n/a
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - T21-3
+     - ``621e7f0``
+     - tracker_top
+     - release 2.1's top with ``flow/2.1``: trunk nets with single cuts routed again, trunk check 0 misses
+     - +1.291
+     - 0
+     - +0.087
+     - 25
+     - 0
+     - 676,728
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - S17
+     - ``4598c83`` (partition), ``276b885`` (top)
+     - both
+     - release 3.1, working build: SIGNOFF PASS (30 and 30 passed); every own check passes
+     - +0.177 / +1.485
+     - 0
+     - +0.128 / +0.064; flat +0.064
+     - not read / 543
+     - 0
+     - 621,657 / 677,711
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - S18
+     - ``4598c83`` (partition), ``621e7f0`` (top)
+     - both
+     - release 2.1 on T21-3, working build: SIGNOFF PASS (30 and 30 passed); every own check passes. The first top run stopped without the partition's report
+     - +0.128 / +1.263 ns
+     - 0
+     - +0.082 / +0.045 ns; flat +0.045
+     - not read / 25
+     - 0
+     - 616,040 / 676,728
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - S19
+     - ``276b885``
+     - both
+     - release 1.3, working build: SIGNOFF PASS (30 and 30 passed); every own check passes. The first top run stopped without the partition's report
+     - +0.995 / +2.026
+     - 0
+     - +0.082 / +0.060; flat +0.060
+     - not read / 12
+     - 0
+     - 616,040 / 682,427
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
+   * - C17
+     - ``692e3ec``; 2.1 also at ``621e7f0``
+     - both
+     - ``make release`` of 3.1, 2.1 and 1.3 from empty in a fresh clone: the same bytes as the working build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_
 
 RTL freeze
 ----------
@@ -586,3 +696,9 @@ that the ten sections of run B1 show on the 1.2 RTL: a restarted slot tracked
 on the old slot's samples, a hang after the front end gives up a slot, and
 register accesses lost or misread across a core reset. The record is
 `Releases 1.3, 2.1 and 3.1 <2026-12-24-releases-1.3-2.1-3.1.rst>`_.
+
+The same patch also closes the symbol sequencer's decision port when the
+next symbol's chips are gone (``4598c83``), because the section
+``slot_ended_ready`` of run B2 shows ``decision_ready`` left high after the
+front end ends the tracked slot. The record is
+`Decision port after a cut <2026-12-24-decision-port-after-cut.rst>`_.

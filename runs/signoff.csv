@@ -121,19 +121,19 @@ tracker_top-1.2,timed_endpoints,35270
 tracker_top-1.2,wire_length_um,2.34372e+06
 tracker_top-1.3,bench_latency_cycles,1066
 tracker_top-1.3,bench_symbol_cycles,1066
-tracker_top-1.3,cell_area_um2,681549
+tracker_top-1.3,cell_area_um2,682427
 tracker_top-1.3,core_area_um2,1.26422e+06
 tracker_top-1.3,die_area_um2,8.51131e+06
 tracker_top-1.3,excepted_endpoints,256
 tracker_top-1.3,exceptions,14
-tracker_top-1.3,hold_slack_ns,0.040906
+tracker_top-1.3,hold_slack_ns,0.059856
 tracker_top-1.3,max_delays_ns,41.23
 tracker_top-1.3,period_ns,8.68
-tracker_top-1.3,power_mw,128.744
-tracker_top-1.3,setup_slack_ns,2.31845
-tracker_top-1.3,synth_cells,14256
+tracker_top-1.3,power_mw,128.79
+tracker_top-1.3,setup_slack_ns,2.02583
+tracker_top-1.3,synth_cells,14259
 tracker_top-1.3,timed_endpoints,35302
-tracker_top-1.3,wire_length_um,2.29233e+06
+tracker_top-1.3,wire_length_um,2.28927e+06
 tracker_top-2.0,bench_latency_cycles,1066
 tracker_top-2.0,bench_symbol_cycles,1066
 tracker_top-2.0,cell_area_um2,678733
@@ -151,19 +151,19 @@ tracker_top-2.0,timed_endpoints,35270
 tracker_top-2.0,wire_length_um,2.29056e+06
 tracker_top-2.1,bench_latency_cycles,1066
 tracker_top-2.1,bench_symbol_cycles,1066
-tracker_top-2.1,cell_area_um2,676964
+tracker_top-2.1,cell_area_um2,676728
 tracker_top-2.1,core_area_um2,1.26422e+06
 tracker_top-2.1,die_area_um2,8.51131e+06
 tracker_top-2.1,excepted_endpoints,256
 tracker_top-2.1,exceptions,14
-tracker_top-2.1,hold_slack_ns,0.068494
+tracker_top-2.1,hold_slack_ns,0.045072
 tracker_top-2.1,max_delays_ns,40.3625
 tracker_top-2.1,period_ns,7.8125
-tracker_top-2.1,power_mw,143.001
-tracker_top-2.1,setup_slack_ns,1.37673
-tracker_top-2.1,synth_cells,14250
+tracker_top-2.1,power_mw,142.945
+tracker_top-2.1,setup_slack_ns,1.26302
+tracker_top-2.1,synth_cells,14285
 tracker_top-2.1,timed_endpoints,35302
-tracker_top-2.1,wire_length_um,2.30178e+06
+tracker_top-2.1,wire_length_um,2.30248e+06
 tracker_top-3.0,bench_latency_cycles,1066
 tracker_top-3.0,bench_symbol_cycles,1066
 tracker_top-3.0,cell_area_um2,681033
@@ -181,16 +181,16 @@ tracker_top-3.0,timed_endpoints,35270
 tracker_top-3.0,wire_length_um,2.29497e+06
 tracker_top-3.1,bench_latency_cycles,1066
 tracker_top-3.1,bench_symbol_cycles,1066
-tracker_top-3.1,cell_area_um2,681294
+tracker_top-3.1,cell_area_um2,677711
 tracker_top-3.1,core_area_um2,1.08031e+06
 tracker_top-3.1,die_area_um2,7.41899e+06
-tracker_top-3.1,excepted_endpoints,258
+tracker_top-3.1,excepted_endpoints,256
 tracker_top-3.1,exceptions,14
-tracker_top-3.1,hold_slack_ns,0.035835
+tracker_top-3.1,hold_slack_ns,0.06392
 tracker_top-3.1,max_delays_ns,40.3625
 tracker_top-3.1,period_ns,7.8125
-tracker_top-3.1,power_mw,144.977
-tracker_top-3.1,setup_slack_ns,1.54038
-tracker_top-3.1,synth_cells,14296
-tracker_top-3.1,timed_endpoints,35303
-tracker_top-3.1,wire_length_um,2.24804e+06
+tracker_top-3.1,power_mw,144.889
+tracker_top-3.1,setup_slack_ns,1.48543
+tracker_top-3.1,synth_cells,14261
+tracker_top-3.1,timed_endpoints,35302
+tracker_top-3.1,wire_length_um,2.29736e+06
