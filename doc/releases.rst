@@ -364,9 +364,9 @@ Releases 1.3, 2.1 and 3.1
 - The sign-off runs S17 to S19 were made in the working build, not in a
   fresh clone. Run C17 built every layout of the three parts from empty in a
   fresh clone, to the same bytes.
-- CI takes about 28 minutes against its 20-minute aim (``dc009e5``), mostly
+- CI takes about 25 minutes against its 20-minute aim (``160c7db``), mostly
   in the top's function checks (the 3.1 top with coverage and mutants took
-  595 s), because ``+test=restart`` runs its six sections in about 12 s and
+  491 s), because ``+test=restart`` runs its six sections in about 12 s and
   the mutant check repeats every run.
 
 The compact die (3.1, with the partition of 3.0)

@@ -159,5 +159,6 @@ timing views, partition, top      1.0, 5.3 ps      1.0, 5.4 ps      1.7, 5.2 ps
 The top's survivors and its unreached branch are those of the earlier runs.
 The ``--release`` runs were not made.
 
-CI (``.ci/run`` in a fresh clone of ``dc009e5``, with an empty ``HOME``)
-passed 24 of 24 steps in 28 minutes, over the 20-minute aim.
+CI (``.ci/run`` in a fresh clone, with an empty ``HOME``) passed 24 of 24
+steps at ``dc009e5`` in 28 minutes and at ``160c7db`` in 25 minutes, over the
+20-minute aim.
